@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+it. Each row below is a fault that they showed with a concrete case. The
+plan and this specification carry the fix, and the last column names the
+testbench run (``+test=NAME``) or flow run that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Angle count 12, a chirp at angle 1 and then one at angle 2. The last
+       beats of the first chirp write after the select has moved to the
+       next macro, so their updates are lost or land on the other angle.
+     - The angle and pair index travel with each beat. Port A and port B
+       each have their own enable, clock gate and address, taken from the
+       stage that uses them.
+     - ``workload`` (two passes of 12 angles, every residual against the
+       model); assertion in the lane that each port B write lands on the
+       address that port A read for that beat
+   * - R2
+     - high
+     - A 4-beat chirp followed by ``spec_in_first``. The new beat reads
+       power word 0 in the cycle in which the broken chirp writes it, a
+       collision that the macro does not handle and the kit's model hides.
+     - Writes of the broken chirp that have not reached their macro when
+       the new first beat is accepted are cancelled. Beats past the 256th
+       are dropped. Both set the sticky alignment error.
+     - ``malformed`` (chirps of 1, 4, 9, 10 and 300 beats at angle count
+       1); collision assertion in the bench's macro models
+   * - R3
+     - high
+     - With ``P`` forced to zero after reset, the first step is
+       ``mu * r / delta``, thousands of times too large, and the
+       coefficient saturates.
+     - While the P flag is clear, ``P`` is loaded with the beat's own
+       power and the coefficient is written as zero.
+     - ``first_chirps`` (residual power against bypass after reset and
+       after a restart)
+   * - R4
+     - high
+     - MBIST fails on one macro, then ``rst_core_n`` alone. The TAP's copy
+       of done stays set while the fail flags are already clear, so a
+       status read shows a pass.
+     - The TAP clears its copy of done when it raises a start and reports
+       done only after the acknowledge. ``rst_core_n`` clears the copy
+       asynchronously.
+     - ``mbist`` (status read in each ``tck`` cycle around a start),
+       ``mbist_fault``; the gate-level MBIST run through the TAP
+   * - R5
+     - high
+     - MBIST leaves its background in every word while the flags stay set.
+       ``trst_n`` in mid-shift lifts the reset bypass, and the core runs on
+       from the last pattern.
+     - An MBIST start clears all flags. Leaving scan mode resets the
+       ``clk_core`` domain.
+     - ``mbist`` (function, MBIST, function, against the model),
+       ``scan_exit``; ``trst_n`` in mid-shift on the final netlist
+   * - R6
+     - high
+     - Hold was cut on every path between the clocks. In shift those are
+       scan hops, and a missing lockup latch would show only on the tester.
+     - In shift the two clocks are one synchronous pair with no crossing
+       exception. The bounded crossings apply in the other modes only.
+     - shift-mode timing in every sign-off run; the chain description
+       lists each change of domain with its latch
+   * - R7
+     - high
+     - The IR check was fed at five taps per rail on each edge. With five
+       per rail in all the same grid drops about 2.3 times more.
+     - The grid is sized for five taps per rail in all, at fixed
+       positions, and exactly those are the sources of the IR check.
+     - sign-off ``ir`` with those sources; the placed IR estimate
+   * - R8
+     - medium
+     - A workload at angle count 1 loads only macros beside the taps. One
+       full-rate chirp at a centre angle drops 2.4% where the average
+       passed.
+     - The power window is one full-rate chirp at an angle from 6 to 11.
+     - ``workload`` prints the window as ``FIGURE`` lines that the power
+       check uses
+   * - R9
+     - medium
+     - ``tdo`` changes on the falling edge. A half-period output delay
+       counted from the rising edge leaves about -0.8 ns.
+     - The budget of ``tdo`` counts from its falling launch edge
+       (``-clock_fall``), with the reason in the SDC.
+     - ``tdo`` slack in jtag and shift at both corners
+   * - R10
+     - medium
+     - With one lane both bins of a beat map to one word.
+     - The one-lane map uses bin bit 0 to select the north or south macro
+       group. Two lanes are built, so the case does not arise.
+     - applies only with ``LANES`` = 1, which is not built
+   * - R11
+     - medium
+     - The cell estimate had no row for the power update.
+     - Row added. The locked cell count stays a ceiling of twice the
+       planned size.
+     - cell count by unit at the first synthesis
+   * - R12
+     - low
+     - At angle count 1 the flag was set when the last write of the first
+       chirp landed, after the second chirp's first beats had read zero.
+     - The flag is set when the last beat of the first complete chirp is
+       accepted.
+     - ``first_chirps`` (second chirp after reset at angle count 1)
+   * - R13
+     - low
+     - Row N2 was drawn 219 um tall for a 219.77 um macro, and the scan
+       flop's setup at slow is 0.32 ns, not 0.15 ns.
+     - Coordinates and the read budget corrected.
+     - placed timing of the read path at slow; the floorplan check
+   * - R14
+     - high
+     - Configuration packets and beats past the 256th are accepted but give
+       no residual. If they take a credit, twelve of them empty the credit
+       count with the FIFO empty, and ``spec_in_ready`` stays low until
+       reset.
+     - A credit is taken only by a beat that gives a residual.
+     - ``credits`` (many packets and extra beats in a long run)
+   * - R15
+     - high
+     - The angle flag is set when beat 255 is accepted but applied three
+       edges later at the bank select, so beats 253 to 255 of the first
+       chirp read random contents. The P flag and a restart have the same
+       fault.
+     - Each beat samples both flags when it is accepted and carries them
+       through the bank select, the power update and the write-back.
+     - ``workload`` and ``first_chirps`` with random macro contents in
+       the bench's models
+   * - R16
+     - high
+     - Traffic accepted during an MBIST run completes chirps that set the
+       flags again while the March test overwrites the macros.
+     - ``spec_in_ready`` is held low in BIST mode, the run waits for the
+       writes in flight, the flags stay clear until it ends, and beats are
+       dropped until the next ``spec_in_first``.
+     - ``mbist`` (traffic offered during the run)
+   * - R17
+     - high
+     - Bypass chirps set the flags while the stores are not written, so
+       after bypass random contents are used as coefficients and powers.
+     - A bypass chirp neither reads nor writes the stores and sets no flag.
+     - ``bypass`` (bypass from power-up for 12 chirps, then off)
+   * - R18
+     - high
+     - The MBIST start request is a scanned ``tck`` flop. A last scan
+       pattern that leaves it at 1 starts a run after scan mode is left by
+       instruction.
+     - Leaving scan mode at Update-IR also clears the start request and
+       the copy of done.
+     - ``scan_exit``; the gate-level scan simulation

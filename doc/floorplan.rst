@@ -1,0 +1,134 @@
+Floorplan and clocking
+======================
+
+The floorplan follows the data. Spectrum beats enter on the west edge, each
+lane runs east along its own channel between two rows of its coefficient
+macros, and the residuals leave on the east edge. The power macros, the
+input aligner, the sequencer and the power update sit in a west column,
+and the output FIFO in an east column. The TAP and the MBIST controller sit
+in the south-west corner, next to their pins.
+
+Outline
+-------
+
+The macros take 1.923 mm2, twelve coefficient macros of 685.49 x 219.77 um
+and two power macros of 419.95 x 136.97 um. Utilization is the area of the
+standard cells and macros over the core area, as OpenROAD reports it. With
+the plan's 0.70 mm2 of standard cells after routing, 53% gives a core of
+about 4.95 mm2, or 2,817 x 1,759 um at 1.6:1. The outline is computed again
+from the measured cell area at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+     - contents
+   * - row N1
+     - 480 to 2,577
+     - 1,539 to 1,759
+     - lane 0 coefficient macros 0 to 2, R0, pins facing down
+   * - channel A
+     - 480 to 2,577
+     - 1,110 to 1,539
+     - lane 0 capture flops, bank select, multipliers and update
+   * - row N2
+     - 480 to 2,577
+     - 890 to 1,110
+     - lane 0 coefficient macros 3 to 5, MX, pins facing up
+   * - gap
+     -
+     - 870 to 890
+     - placement blockage, straps only
+   * - row S2
+     - 480 to 2,577
+     - 650 to 870
+     - lane 1 coefficient macros 3 to 5, R0, pins facing down
+   * - channel B
+     - 480 to 2,577
+     - 220 to 650
+     - lane 1 datapath
+   * - row S1
+     - 480 to 2,577
+     - 0 to 220
+     - lane 1 coefficient macros 0 to 2, MX, pins facing up
+   * - west column
+     - 0 to 480
+     - full height
+     - input aligner, sequencer, power macros, power update, TAP and
+       MBIST controller in the south-west
+   * - east column
+     - 2,577 to 2,817
+     - full height
+     - output FIFO, output register, credit return
+
+Macros in a row stand 20 um apart, so a row of three is 3 x 685.49 + 2 x 20
+= 2,096.5 um long. The channels are 429 um tall, which leaves room for the
+lane's cells and for the capture flops within a few tens of microns of each
+macro's pin edge.
+
+Pins
+----
+
+Lane 0's input bits sit on the north half of the west edge and lane 1's on
+the south half, and the output pins follow the same order on the east edge.
+``clk_core`` and ``rst_core_n`` sit at the centre of the west edge. The TAP
+and scan pins sit on the south edge below the west and east columns,
+because row S1 covers the rest of that edge.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - derivation
+   * - coefficient read
+     - 6.62 ns from clock to ``A_DOUT`` at slow, times 1.05, plus 0.25 ns
+       uncertainty, 0.32 ns setup of a scan flop and 0.10 ns of wire, is
+       7.62 ns, which leaves 0.9 ns before the macros' early clock
+   * - output ports
+     - 8.51 - 5.5 - 0.25 = 2.76 ns for clock to output, buffer and wire to
+       the east pin, and the same for ``res_out_ready`` to the output
+       register's enable
+   * - input ports
+     - 8.51 - 3.4 - 0.25 = 4.86 ns from the west pins to the first flop, and
+       from the ready register to its pin
+   * - test pins
+     - half the period of their clock (25 ns at 20 MHz, 10 ns in shift),
+       counted from the falling edge for ``tdo``
+   * - bank select
+     - one cycle for up to 2.2 mm of wire and a six-way AND-OR
+   * - macro input hold
+     - up to 1.0 ns at slow and 0.4 ns at fast; each input bus is driven
+       from one register set per lane, so hold is fixed on the trunk
+   * - static IR
+     - 2% at 1.25 times the full-rate power is 1.6% at full-rate power,
+       because static drop scales with current, or 17.3 mV at 1.08 V
+
+Clock
+-----
+
+One tree is built from the west-edge pin. The macros' clock pins are placed
+0.3 to 0.5 ns ahead of the mean register arrival, which adds to the read
+path's slack and to the macros' input hold. The registers on port paths
+stay within the sign-off skew window of the mean. The kit's fanout limit of
+8 holds on the tree too.
+
+Power grid
+----------
+
+Metal1 rails follow the rows. Metal5 straps run east and west over the
+cells and over the macros, where they cross the macros' Metal4 supply pins.
+TopMetal1 straps run north and south over the full height, and TopMetal2 is
+left to the chip. The block's supply pins are the TopMetal1 straps at the
+north and south edges.
+
+The chip feeds each rail at five TopMetal2 taps in all. VDD is tapped at
+1/6, 1/2 and 5/6 of the width on the north edge and at 1/3 and 2/3 on the
+south edge, and VSS the other way round. A TopMetal1 strap runs under each
+tap, and these ten points are the sources of the IR check. The power window
+is one full-rate chirp at an angle from 6 to 11, whose macros sit in rows
+N2 and S2, farthest from the taps.
