@@ -260,7 +260,9 @@ shifting.
      - BYPASS, 1 bit
      - functional
 
-IDCODE is ``0x14B54001`` (version 1, part number ``0x4B54``, manufacturer
+Update-IR and Update-DR take effect at the rising edge of ``tck`` that
+leaves the Update state, half a period after the falling edge that the
+standard names. IDCODE is ``0x14B54001`` (version 1, part number ``0x4B54``, manufacturer
 field zero, to be replaced at chip integration). Registers shift least
 significant bit first.
 
@@ -318,8 +320,11 @@ Concurrent requests
    * - status read (Capture-DR of MBIST_STATUS) during a run
      - done reads 0 and the fail bits 0; the run continues
    * - Update-DR of MBIST_RUN during a run, or before the previous
-       request was acknowledged
+       four-phase handshake has completed at the TAP
      - ignored
+   * - leaving BIST mode during a run
+     - the run is abandoned, the request drops, the copy of done keeps
+       its value
    * - Update-DR of MBIST_RUN after a run has ended
      - starts a new run, which clears the fail flags
    * - ``rst_core_n`` during a run

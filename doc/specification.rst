@@ -119,7 +119,10 @@ The sequencer counts the pair index and chooses the angle. At each chirp
 start the angle becomes 0 if a restart takes effect there or if the chirp
 is the first since reset or since an MBIST run, and otherwise the previous
 chirp's angle plus one, or 0 when that reaches the angle count. A chirp
-that ends early still steps the angle.
+that ends early still steps the angle, and so does a chirp in bypass. A
+new angle count applies at the chirp start where it takes effect, and a
+restart clears the flags before the first beat of its chirp samples them,
+so that chirp behaves like the first after reset.
 
 Malformed input is handled as follows, and each case sets the sticky
 alignment error that the TAP reads:
@@ -131,7 +134,10 @@ alignment error that the TAP reads:
   beats starts a new chirp. The old chirp's residuals are all sent, but
   every coefficient and power write of the old chirp that has not reached
   its macro by the edge that accepts the new first beat is cancelled, so
-  those words keep their previous values. The old chirp sets no flag.
+  those words keep their previous values. A write due exactly at that edge
+  is kept. The old chirp sets no flag.
+* A configuration packet with ``spec_in_first`` high in mid-chirp neither
+  breaks the chirp nor sets the error.
 
 Flags
 -----
@@ -219,7 +225,9 @@ Flow control
 
 ``spec_in_ready`` is a register at the west edge. It is high while the
 credit count allows another spectrum beat. The output FIFO holds 12
-residual beats, and the block starts with 12 credits. A credit is taken
+residual beats (11 stored words and the head register), and the block
+starts with 12 credits. Configuration packets and beats that are dropped
+also wait for ``spec_in_ready``. A credit is taken
 only by a spectrum beat that will give a residual, so configuration packets
 and dropped beats take none. A credit returns when a residual beat leaves
 the FIFO on the port. The return crosses the block through registers at
@@ -282,11 +290,22 @@ Leaving scan mode, by instruction or by ``trst_n``, resets the
 start request and copy of done at the same Update-IR, because after scan
 they hold the last pattern.
 
-Entering BIST mode stops the input. An MBIST run starts only after every
-write of the accepted beats has reached its macro, clears all flags and the
-angle sequence, and leaves them clear until it ends. Leaving BIST mode
-reopens the input, and the block drops spectrum beats until the next
-``spec_in_first``. Residuals already in the FIFO are sent normally.
+Entering BIST mode stops the input. ``spec_in_ready`` falls at most three
+``clk_core`` edges after the Update-IR that selects the mode, and a beat
+accepted in that window is processed normally. A chirp open when the mode
+is entered is closed there. Its writes complete, and it sets no flag and
+no alignment error. An MBIST run starts only after every write of the
+accepted beats has reached its macro (a wait of 16 cycles), clears all
+flags and the angle sequence, and leaves them clear until it ends. Leaving
+BIST mode reopens the input once the controller has lowered ``BIST_EN``
+for a cycle, up to three cycles after an abandoned run, and the block then
+drops spectrum beats until the next ``spec_in_first``. Residuals already
+in the FIFO are sent normally. The core's done stays set until the next
+run start or ``rst_core_n``, and leaving BIST mode does not clear it.
+
+The ``clk_core`` synchronizers of the mode bits are reset by ``trst_n``,
+not by ``rst_core_n``, so that a ``rst_core_n`` in BIST mode does not
+reopen the input for the two cycles of the synchronizer.
 
 MBIST
 -----
@@ -297,8 +316,10 @@ port B and reading through port A::
     up(w0)  up(r0,w1)  up(r1,w0)  down(r0,w1)  down(r1,w0)  up(r0)
 
 A read and the following write to one word take two cycles, so a macro of
-512 words takes 10 x 512 cycles. The 256-word macros take the same
-addresses and ignore bit 8. The data background is ``0x55555555`` for 0
+512 words takes 10 x 512 cycles. The 256-word macros skip the
+addresses with bit 8 set (no access and no compare), since a macro that
+merely ignored the bit would alias the upper half onto the lower one and
+fail the next element's read. The data background is ``0x55555555`` for 0
 and ``0xAAAAAAAA`` for 1 (the low 16 bits for the power macros). The
 macros run in four groups, one coefficient row at a time, so that no more
 than four macros are active at once:
@@ -322,8 +343,11 @@ background) that a collar at each macro registers again and drives onto the
 macro's BIST pins. The collar compares the read data in the capture flops
 beside the macro one cycle after the read and keeps a sticky fail flag. The
 macros' ``BIST_EN`` pins change only with ``MEN`` and ``BIST_MEN`` low for
-a cycle on either side. A complete run takes about 20,500 cycles
-(175 us).
+a cycle on either side, at a clock edge. The one exception is
+``rst_core_n`` during a run, which drops ``BIST_EN`` between edges right
+after a macro operation. The contents are then undefined, which is
+harmless because the same reset clears every flag. A complete run takes 20,499 cycles
+(174 us).
 
 Floorplan and clocking
 ----------------------
