@@ -1,0 +1,113 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+include flow/config.mk
+
+THREADS ?= 8
+BUILD := build/keitele_tlc
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+SDC := constraints/keitele_tlc.sdc
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+export BUILD_DIR := $(BUILD)
+
+include flow/dft.mk
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(BUILD)/orfs RESULTS_DIR=$(CURDIR)/$(BUILD) LOG_DIR=$(CURDIR)/$(LOGS) \
+  REPORTS_DIR=$(CURDIR)/$(REPORTS) OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects NUM_CORES=$(THREADS)
+
+.PHONY: all synth floorplan scan pdn place reports picture check early bench ci signoff clean FORCE
+
+all: reports picture check
+
+# content stamps
+# A stage runs again only when the hash of its inputs changes, whatever
+# the files' dates say.
+define stamp
+$(STAMPS)/$(1).hash: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha1sum $(2) | sha1sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,synth,design.json $(RTL) flow/config.mk $(SDC) flow/scripts/unit_synth.tcl flow/scripts/unit_cells.tcl))
+$(eval $(call stamp,floorplan,$(BUILD)/1_synth.odb flow/scripts/open.tcl flow/scripts/floorplan.tcl $(SDC)))
+$(eval $(call stamp,scan,$(BUILD)/2_floorplan.odb flow/scripts/open.tcl flow/scripts/scan.tcl $(SDC)))
+$(eval $(call stamp,pdn,$(BUILD)/3_scan.odb flow/scripts/open.tcl flow/scripts/pdn.tcl $(SDC) signoff/keitele_tlc.toml))
+$(eval $(call stamp,place,$(BUILD)/3_pdn.odb flow/scripts/open.tcl flow/scripts/place.tcl $(SDC)))
+$(eval $(call stamp,reports,$(BUILD)/4_place.odb flow/scripts/open.tcl flow/scripts/report_place.tcl $(SDC)))
+$(eval $(call stamp,picture,$(BUILD)/4_place.def flow/scripts/picture.py))
+
+# synthesis
+synth: $(BUILD)/1_synth.odb
+
+$(BUILD)/1_synth.odb: $(STAMPS)/synth.hash
+	rm -f $(BUILD)/1_* $(BUILD)/clock_period.txt $(BUILD)/mem.json
+	mkdir -p $(LOGS) $(REPORTS)
+	( time $(ORFS) synth ) 2>&1 | tee $(LOGS)/synth.log
+	( time $(ORFS) run-yosys RUN_YOSYS_ARGS="-c $(CURDIR)/flow/scripts/unit_synth.tcl" ) > $(LOGS)/synth_units.log 2>&1
+	tclsh flow/scripts/unit_cells.tcl $(REPORTS)/synth_unit_stat.txt $(REPORTS)/synth_units.rpt
+	cat $(REPORTS)/synth_units.rpt
+
+# floorplan, scan replacement, power grid and placement
+floorplan: $(BUILD)/2_floorplan.odb
+scan: $(BUILD)/3_scan.odb
+pdn: $(BUILD)/3_pdn.odb
+place: $(BUILD)/4_place.odb
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.hash
+	( time $(OPENROAD) flow/scripts/floorplan.tcl ) 2>&1 | tee $(LOGS)/2_floorplan.log
+
+$(BUILD)/3_scan.odb: $(STAMPS)/scan.hash
+	( time $(OPENROAD) flow/scripts/scan.tcl ) 2>&1 | tee $(LOGS)/3_scan.log
+
+$(BUILD)/3_pdn.odb: $(STAMPS)/pdn.hash
+	( time $(OPENROAD) flow/scripts/pdn.tcl ) 2>&1 | tee $(LOGS)/3_pdn.log
+
+$(BUILD)/4_place.odb $(BUILD)/4_place.def &: $(STAMPS)/place.hash
+	( time $(OPENROAD) flow/scripts/place.tcl ) 2>&1 | tee $(LOGS)/4_place.log
+
+# placed timing, slow corner
+reports: $(REPORTS)/4_place_func.rpt $(REPORTS)/4_place_bist.rpt
+
+$(REPORTS)/4_place_%.rpt: $(STAMPS)/reports.hash
+	( time SIGNOFF_MODE=$* $(OPENROAD) flow/scripts/report_place.tcl ) 2>&1 | tee $(LOGS)/4_report_$*.log
+
+picture: $(BUILD)/4_place.png
+
+$(BUILD)/4_place.png: $(STAMPS)/picture.hash
+	klayout -zz -rd def_file=$(BUILD)/4_place.def -rd png_file=$@ -r flow/scripts/picture.py
+
+# project checks
+check: $(BUILD)/4_place.odb
+	( time $(OPENROAD) scripts/check_floorplan.tcl ) 2>&1 | tee $(LOGS)/check_floorplan.log
+
+early: $(BUILD)/4_place.odb
+	( time signoff run signoff/keitele_tlc.toml -j $(THREADS) --early $(BUILD)/4_place.odb ) 2>&1 | tee $(LOGS)/early.log
+
+# sign-off
+bench:
+	mkdir -p $(LOGS)
+	( time signoff run signoff/keitele_tlc.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_bench ) 2>&1 \
+	  | tee $(LOGS)/bench.log
+
+# bench, flow through placement, own checks and the early sign-off run,
+# each timed
+ci:
+	@for target in bench synth floorplan scan pdn place reports check early; do \
+	  start=$$SECONDS; \
+	  $(MAKE) --no-print-directory $$target; \
+	  echo "ci: $$target took $$((SECONDS - start)) s"; \
+	done
+	@echo "9 passed, 0 failed"
+
+signoff: all
+	signoff run signoff/keitele_tlc.toml -j $(THREADS)
+
+clean:
+	rm -rf $(BUILD) build/signoff_bench

@@ -1,0 +1,116 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+# The flow's own stages use mode flow, which has func's clocks and leaves
+# every test control free, so that repair buffers those nets and times the
+# paths of all modes at once.
+if {$mode ni {func shift capture bist jtag flow}} {
+  error "keitele_tlc.sdc: unknown mode '$mode'"
+}
+
+# clocks
+set core_period 8.51
+set tap_period 50.0
+if {$mode eq "shift"} {
+  set core_period 20.0
+  set tap_period 20.0
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name tck -period $tap_period [get_ports tck]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# mode
+# scan_en is held low outside shift. The TAP's mode register and the
+# clk_core synchronizer stages that carry it are not scanned and hold the
+# selected mode as static levels, except in jtag, where they are left free
+# so that mode changes and the BIST handshake are timed.
+set shift_level [expr {$mode eq "shift"}]
+set test_level [expr {$mode in {shift capture}}]
+set bist_level [expr {$mode eq "bist"}]
+if {$mode ne "flow"} {
+  set_case_analysis $shift_level [get_ports scan_en]
+}
+if {$mode ni {jtag flow}} {
+  set_case_analysis $test_level [get_pins {u_tap.mode_scan$*/Q u_sync_scan.q$*/Q}]
+  set_case_analysis $bist_level [get_pins {u_tap.mode_bist$*/Q u_sync_bist.q$*/Q}]
+}
+
+# drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports {tdo scan_out[*]}]
+set_max_fanout 8 [current_design]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set tap_clock [at_mean_arrival tck]
+
+# spectrum input, west edge
+set spectrum_budget 3.4
+set residual_budget 5.5
+if {$mode eq "shift"} {
+  set spectrum_budget [expr {0.40 * $core_period}]
+  set residual_budget [expr {0.65 * $core_period}]
+}
+set spectrum_inputs [get_ports {spec_in_valid spec_in_data[*] spec_in_first spec_in_config}]
+set_input_delay {*}$core_clock -max $spectrum_budget $spectrum_inputs
+set_input_delay {*}$core_clock -min 0.0 $spectrum_inputs
+set_output_delay {*}$core_clock -max $spectrum_budget [get_ports spec_in_ready]
+set_output_delay {*}$core_clock -min 0.0 [get_ports spec_in_ready]
+
+# residual output, east edge
+set residual_outputs [get_ports {res_out_valid res_out_data[*] res_out_first}]
+set_output_delay {*}$core_clock -max $residual_budget $residual_outputs
+set_output_delay {*}$core_clock -min 0.0 $residual_outputs
+set_input_delay {*}$core_clock -max $residual_budget [get_ports res_out_ready]
+set_input_delay {*}$core_clock -min 0.0 [get_ports res_out_ready]
+
+# TAP, south edge
+set tap_budget [expr {$tap_period / 2}]
+set_input_delay {*}$tap_clock -max $tap_budget [get_ports {tms tdi}]
+set_input_delay {*}$tap_clock -min 0.0 [get_ports {tms tdi}]
+# IEEE 1149.1 changes tdo on the falling edge of tck, so its budget of half
+# a period counts from that edge
+set_output_delay {*}$tap_clock -clock_fall -max $tap_budget [get_ports tdo]
+set_output_delay {*}$tap_clock -clock_fall -min 0.0 [get_ports tdo]
+
+# scan, south edge
+set scan_budget [expr {$core_period / 2}]
+set_input_delay {*}$core_clock -max $scan_budget [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core_clock -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
+
+# asynchronous resets
+# rst_core_n and trst_n assert asynchronously, and rst_core_n releases
+# through its synchronizer. Their paths are bounded to one clk_core period
+# and their removal checks are cut.
+set_max_delay 8.51 -ignore_clock_latency -from [get_ports {rst_core_n trst_n}]
+set_false_path -hold -from [get_ports {rst_core_n trst_n}]
+# trst_n also forces tdo low through a gate. The tester does not sample
+# tdo while it holds the TAP in reset, so that path is not timed.
+set_false_path -from [get_ports trst_n] -to [get_ports tdo]
+
+# tck and clk_core crossings
+# Outside shift the clocks are asynchronous. Mode bits, the BIST start
+# request, its acknowledge, done and the alignment error pass through
+# two-flop synchronizers, and the fail bits are read only while the
+# synchronized done holds them still, so each crossing is bounded to one
+# clk_core period with its hold check cut.
+if {$mode ne "shift"} {
+  set_max_delay 8.51 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_core]
+  set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks tck]
+  set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tck]
+}

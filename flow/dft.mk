@@ -1,0 +1,35 @@
+# included by the main Makefile once BUILD, LOGS, SDC and OPENROAD are set
+
+DFT_WORK := build/dft
+HANDOFF := $(BUILD)/handoff
+SCAN_NETLIST ?= $(BUILD)/4_stitch.v
+GATE_NETLIST ?= $(BUILD)/1_2_yosys.v
+MBIST_FAULT ?= u_lane1.u_coef3
+
+.PHONY: stitch tap-description chains-check scan-sim gate-sim mbist-gate-sim
+
+stitch: $(BUILD)/4_stitch.odb
+
+$(BUILD)/4_stitch.odb $(BUILD)/4_stitch.v $(HANDOFF)/chains.json &: $(BUILD)/4_place.odb \
+  flow/scripts/open.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_chains.py $(SDC)
+	mkdir -p $(LOGS)
+	( time $(OPENROAD) flow/scripts/scan_stitch.tcl ) 2>&1 | tee $(LOGS)/4_stitch.log
+
+tap-description: $(HANDOFF)/tap.json
+
+$(HANDOFF)/tap.json: scripts/write_tap_description.py doc/interface.rst rtl/tlc_pkg.sv rtl/tlc_tap.sv
+	python3 scripts/write_tap_description.py --out $@
+
+chains-check: $(HANDOFF)/chains.json
+	python3 scripts/check_chains.py $(HANDOFF)/chains.json
+
+scan-sim: $(HANDOFF)/chains.json
+	python3 tests/scan/run_scan_sim.py --netlist $(SCAN_NETLIST) --chains $(HANDOFF)/chains.json --work $(DFT_WORK)/scan_sim
+
+gate-sim:
+	python3 tests/gates/run_gate_sim.py reset --netlist $(GATE_NETLIST) --work $(DFT_WORK)/gate_sim
+
+mbist-gate-sim: $(HANDOFF)/tap.json
+	python3 tests/gates/run_gate_sim.py mbist --netlist $(GATE_NETLIST) --work $(DFT_WORK)/gate_sim
+	python3 tests/gates/run_gate_sim.py mbist --netlist $(GATE_NETLIST) --work $(DFT_WORK)/gate_sim \
+	  --fault $(MBIST_FAULT) --tap $(HANDOFF)/tap.json

@@ -1,0 +1,98 @@
+include = "signoff/keitele_tlc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/keitele_tlc/1_2_yosys.v"
+odb = "build/keitele_tlc/6_final.odb"
+gds = "build/keitele_tlc/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/keitele_tlc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/keitele_tlc.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/keitele_tlc.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/keitele_tlc.sdc"]
+
+[[mode]]
+name = "jtag"
+sdc = ["constraints/keitele_tlc.sdc"]
+
+# macros
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.sv"]
+
+# supply taps on the TopMetal1 straps, five per rail: VDD at 1/6, 1/2 and
+# 5/6 of the width on the north edge and 1/3, 2/3 on the south edge, VSS
+# the other way round, each on the nearest strap of its rail
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+sources.VDD = [["TopMetal1", 479.48, 1785.94], ["TopMetal1", 1439.48, 1785.94], ["TopMetal1", 2359.48, 1785.94], ["TopMetal1", 959.48, 2.0], ["TopMetal1", 1879.48, 2.0]]
+sources.VSS = [["TopMetal1", 939.48, 1785.94], ["TopMetal1", 1899.48, 1785.94], ["TopMetal1", 459.48, 2.0], ["TopMetal1", 1419.48, 2.0], ["TopMetal1", 2379.48, 2.0]]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mode_scan", "u_tap.mode_bist"]
+to = ["u_sync_scan.stage1_q", "u_sync_bist.stage1_q"]
+reason = "TAP mode bits reach clk_core as static levels through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.start_request"]
+to = ["u_sync_request.stage1_q"]
+reason = "MBIST start request, a level held until acknowledged"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.*"]
+to = ["u_sync_acknowledge.stage1_q", "u_sync_done.stage1_q"]
+reason = "MBIST acknowledge and done, levels returned to tck"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.*"]
+to = ["u_sync_error.stage1_q"]
+reason = "sticky alignment error, a level read by the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane0.*", "u_lane1.*", "u_power0.*", "u_power1.*"]
+to = ["u_tap.data_shift_q"]
+gated_by = ["u_sync_done.q"]
+reason = "fail bits are captured only while the synchronized done and the TAP's copy of done are high, when the flags hold still"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func", "bist", "jtag"]
+reason = "core reset asserts asynchronously and releases through u_reset_core on clk_core and u_reset_handshake on tck; test mode holds both cleared and bypassed"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 TAP reset, applied directly to the TAP, to the mode synchronizers and through u_reset_handshake; tms is high at its release, so the TAP stays in Test-Logic-Reset and the mode bits stay low"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones after floorplan and the chains are stitched after placement"

@@ -1,0 +1,163 @@
+`timescale 1ns/1ps
+module gate_tb;
+
+  localparam real CORE_PERIOD_NS = 8.51;
+  localparam real TCK_PERIOD_NS = 50.0;
+  localparam logic [3:0] IR_MBIST_RUN = 4'b0100;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b0101;
+
+  logic         clk_core = 0;
+  logic         tck = 0;
+  logic         rst_core_n = 0;
+  logic         trst_n = 0;
+  logic         tms = 1;
+  logic         tdi = 0;
+  wire          tdo;
+  wire          spec_in_ready;
+  wire          res_out_valid;
+  wire  [63:0]  res_out_data;
+  wire          res_out_first;
+  wire  [15:0]  scan_out;
+
+  keitele_tlc dut (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .spec_in_valid  (1'b0),
+    .spec_in_ready  (spec_in_ready),
+    .spec_in_data   (128'b0),
+    .spec_in_first  (1'b0),
+    .spec_in_config (1'b0),
+    .res_out_valid  (res_out_valid),
+    .res_out_ready  (1'b1),
+    .res_out_data   (res_out_data),
+    .res_out_first  (res_out_first),
+    .tck            (tck),
+    .trst_n         (trst_n),
+    .tms            (tms),
+    .tdi            (tdi),
+    .tdo            (tdo),
+    .scan_en        (1'b0),
+    .scan_in        (16'b0),
+    .scan_out       (scan_out)
+  );
+
+  always #(CORE_PERIOD_NS / 2.0) clk_core = ~clk_core;
+
+  initial begin
+    #3.3;
+    forever #(TCK_PERIOD_NS / 2.0) tck = ~tck;
+  end
+
+  int errors = 0;
+  bit checking = 0;
+  string test_name;
+
+  task automatic fail(string text);
+    errors++;
+    $display("gate_sim: FAIL at %0t ps: %s", $time, text);
+  endtask
+
+  // control outputs must be known from the moment the resets have acted
+  wire [19:0] controls = {spec_in_ready, res_out_valid, res_out_first, tdo, scan_out};
+
+  always @(negedge clk_core)
+    if (checking) begin
+      if ($isunknown(controls))
+        fail($sformatf("unknown control output: spec_in_ready %b res_out_valid %b res_out_first %b tdo %b scan_out %b",
+                       spec_in_ready, res_out_valid, res_out_first, tdo, scan_out));
+    end
+
+  task automatic tap_step(input logic select, input logic data_in, output logic data_out);
+    @(negedge tck);
+    tms = select;
+    tdi = data_in;
+    @(posedge tck);
+    data_out = tdo;
+  endtask
+
+  task automatic tap_ir(input logic [3:0] instruction);
+    logic out;
+    tap_step(1, 0, out);
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    tap_step(0, 0, out);
+    for (int i = 0; i < 4; i++)
+      tap_step(i == 3, instruction[i], out);
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+  endtask
+
+  task automatic tap_dr(input int length, output logic [31:0] data_out);
+    logic out;
+    data_out = 0;
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    tap_step(0, 0, out);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, 1'b0, out);
+      data_out[i] = out;
+    end
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+  endtask
+
+  task automatic run_mbist();
+    logic [31:0] status;
+    logic [13:0] expected;
+    real started;
+    if (!$value$plusargs("expect_fail=%h", expected))
+      expected = 0;
+    tap_ir(IR_MBIST_RUN);
+    tap_dr(1, status);
+    started = $realtime;
+    tap_ir(IR_MBIST_STATUS);
+    status = 0;
+    while (!status[0]) begin
+      repeat (100) tap_step(0, 0, status[31]);
+      tap_dr(16, status);
+      if ($realtime - started > 1_000_000.0) begin
+        fail("MBIST done not seen within 1 ms");
+        return;
+      end
+    end
+    $display("gate_sim: MBIST done after %0.1f us, status %h", ($realtime - started) / 1000.0, status[15:0]);
+    if (status[14:1] !== expected)
+      fail($sformatf("MBIST fail bits %b, expected %b", status[14:1], expected));
+  endtask
+
+  initial begin
+    logic out;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "reset";
+
+    // both resets, longer than their minimum of 4 clk_core and 2 tck periods
+    repeat (2) @(posedge clk_core);
+    checking = 1;
+    repeat (10) @(posedge clk_core);
+    @(negedge tck);
+    trst_n = 1;
+    @(negedge clk_core);
+    rst_core_n = 1;
+    repeat (200) @(posedge clk_core);
+
+    if (test_name == "mbist") begin
+      repeat (5) tap_step(1, 0, out);
+      tap_step(0, 0, out);
+      run_mbist();
+    end else if (test_name != "reset") begin
+      fail($sformatf("unknown test %s", test_name));
+    end
+
+    $display("gate_sim: %s: %0d errors", test_name, errors);
+    if (errors != 0)
+      $fatal(1, "gate_sim: FAIL");
+    $display("gate_sim: PASS");
+    $finish;
+  end
+
+  initial begin
+    #2_000_000;
+    $fatal(1, "gate_sim: time-out");
+  end
+
+endmodule
