@@ -2,9 +2,11 @@ set input_db 3_pdn.odb
 source flow/scripts/open.tcl
 
 # global placement
-# The cells fill about a fifth of the free core, so the density target
-# sets how tightly each unit packs around its macros' pin edges.
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# The cells fill about a fifth of the free core. At a density of 0.60 each
+# lane packed into the middle of its channel, which left the capture flops
+# at the macros' pin edges more than 150 um from any other flop, beyond
+# the scan hop limit. At 0.35 the lanes fill their channels.
+global_placement -timing_driven -density 0.35 -pad_left 1 -pad_right 1
 write_db $build/4_1_global_place.odb
 
 # port buffers and electrical repair
