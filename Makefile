@@ -96,15 +96,15 @@ bench:
 	( time signoff run signoff/keitele_tlc.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_bench ) 2>&1 \
 	  | tee $(LOGS)/bench.log
 
-# bench, flow through placement, own checks and the early sign-off run,
-# each timed
+# bench, flow through placement and chain stitching, own checks and the
+# early sign-off run, each timed
 ci:
-	@for target in bench synth floorplan scan pdn place reports check early; do \
+	@for target in bench synth floorplan scan pdn place reports check stitch chains-check early; do \
 	  start=$$SECONDS; \
 	  $(MAKE) --no-print-directory $$target; \
 	  echo "ci: $$target took $$((SECONDS - start)) s"; \
 	done
-	@echo "9 passed, 0 failed"
+	@echo "11 passed, 0 failed"
 
 signoff: all
 	signoff run signoff/keitele_tlc.toml -j $(THREADS)
