@@ -63,8 +63,8 @@
       "+test=bypass",
       "+test=malformed",
       "+test=resets",
-      "+test=tap",
-      "+test=mbist",
+      "+test=tap +tck_ns=20 +period_ns=20",
+      "+test=mbist +mbist_fault=u_macro +mbist_fault_value=0 +mbist_fault_until_ns=220000",
       "+test=mbist_fault +mbist_fault=u_lane1.u_coef3.u_macro",
       "+test=scan",
       "+test=first_chirps",

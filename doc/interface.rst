@@ -230,7 +230,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. The block
 has no pads and so no boundary-scan register. Instructions other than
 those below select BYPASS. The instruction register captures ``0101``.
 ``tdo`` changes on the falling edge of ``tck`` and is low when not
-shifting.
+shifting. ``trst_n`` takes ``tdo`` low at once, without a ``tck`` edge.
 
 .. list-table::
    :header-rows: 1

@@ -244,7 +244,8 @@ Resets
 
 ``rst_core_n`` asserts asynchronously and releases through a two-flop
 synchronizer on ``clk_core``. Its minimum low time is 4 ``clk_core``
-periods. It clears every control register of the ``clk_core`` domain (the
+periods, with ``clk_core`` running, because the MBIST acknowledge follows
+the synchronized request, which the reset clears, at the next edge. It clears every control register of the ``clk_core`` domain (the
 pipeline's valid bits, the credit count, the FIFO, the sequencer, the
 flags, the active and shadow settings, the alignment error and the MBIST
 controller with its fail flags). It also clears, asynchronously, the TAP's
@@ -296,7 +297,9 @@ accepted in that window is processed normally. A chirp open when the mode
 is entered is closed there. Its writes complete, and it sets no flag and
 no alignment error. An MBIST run starts only after every write of the
 accepted beats has reached its macro (a wait of 16 cycles), clears all
-flags and the angle sequence, and leaves them clear until it ends. Leaving
+flags and the angle sequence at the acknowledge, before the wait, and
+leaves them clear until it ends. A start abandoned during the wait has
+therefore cleared the flags too. Leaving
 BIST mode reopens the input once the controller has lowered ``BIST_EN``
 for a cycle, up to three cycles after an abandoned run, and the block then
 drops spectrum beats until the next ``spec_in_first``. Residuals already

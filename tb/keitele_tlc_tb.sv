@@ -2,7 +2,6 @@
 module keitele_tlc_tb;
   import keitele_tlc_model::*;
 
-  localparam real TCK_PERIOD_NS = 50.0;
   localparam logic [31:0] IDCODE = 32'h14B5_4001;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_SCAN = 4'b0010;
@@ -74,6 +73,7 @@ module keitele_tlc_tb;
 
   string test_name;
   real period_ns;
+  real tck_ns;
   int seed;
   int errors = 0;
   tlc_model model = new();
@@ -100,6 +100,7 @@ module keitele_tlc_tb;
   longint beats_accepted = 0;
   longint beats_dropped = 0;
   longint configs_accepted = 0;
+  realtime last_beat_ns = 0.0;
   bit out_was_stalled = 0;
   logic [63:0] out_prev_data;
   logic out_prev_first;
@@ -123,6 +124,12 @@ module keitele_tlc_tb;
   realtime tck_fall_time = -1.0;
   realtime trst_fall_time = -1.0;
   logic [13:0] expected_fails = 0;
+
+  // macro fault, read from the same plusargs as the macro models
+  string fault_path = "";
+  logic [13:0] fault_macros = 0;
+  bit fault_ends = 0;
+  real fault_until_ns = 0.0;
 
   // leakage scene
   data_mode_t data_mode = DATA_LEAKAGE;
@@ -194,6 +201,8 @@ module keitele_tlc_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.51;
+    if (!$value$plusargs("tck_ns=%f", tck_ns))
+      tck_ns = 50.0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -205,16 +214,17 @@ module keitele_tlc_tb;
     fork
       forever #(period_ns / 2.0) clk_core = ~clk_core;
       begin
-        #(TCK_PERIOD_NS * random_unit());
-        forever #(TCK_PERIOD_NS / 2.0) tck = ~tck;
+        #(tck_ns * random_unit());
+        forever #(tck_ns / 2.0) tck = ~tck;
       end
     join_none
   end
 
   // watchdog
   initial begin
-    #3_000_000.0;
-    fail("watchdog: run did not finish in 3 ms");
+    #1.0;
+    #(350_000.0 * period_ns);
+    fail("watchdog: run did not finish in 350,000 clk_core cycles");
     finish_bench();
   end
 
@@ -266,6 +276,8 @@ module keitele_tlc_tb;
     // accepted beat
     if (in_fire) begin
       void'(in_queue.pop_front());
+      if (!spec_in_config)
+        last_beat_ns = $realtime;
       if (!scan_mode_bench) begin
         queued_before = model.out.size();
         gives = model.accept(spec_in_data, spec_in_first, spec_in_config, edge_index);
@@ -417,6 +429,12 @@ module keitele_tlc_tb;
     endcase
   endfunction
 
+  // an Update-IR acts one tck after the edge that the bench follows, and reaches the core within three clk_core edges
+  function automatic real mode_delay();
+    real settle = tck_ns + 3.0 * period_ns + 0.1;
+    return settle > 2.0 * tck_ns ? settle : 2.0 * tck_ns;
+  endfunction
+
   // bench view of a mode change at Update-IR or trst_n
   task automatic set_mode(mode_t mode);
     mode_t previous = bench_mode;
@@ -433,7 +451,7 @@ module keitele_tlc_tb;
     if (mode == MODE_BIST && previous != MODE_BIST)
       fork
         begin
-          #(2.0 * TCK_PERIOD_NS);
+          #(mode_delay());
           if (mode_generation == generation)
             expect_ready_low = 1;
         end
@@ -514,7 +532,7 @@ module keitele_tlc_tb;
 
   task automatic tap_reset_pin(real length_ns);
     @(posedge tck);
-    #(TCK_PERIOD_NS * (0.1 + 0.8 * random_unit()));
+    #(tck_ns * (0.1 + 0.8 * random_unit()));
     trst_assert();
     #0.5;
     if (tdo !== 1'b0)
@@ -550,12 +568,32 @@ module keitele_tlc_tb;
     check_status(status, when);
   endtask
 
+  function automatic void read_fault();
+    if (!$value$plusargs("mbist_fault=%s", fault_path))
+      return;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int m = 0; m < 6; m++)
+        if (contains($sformatf("keitele_tlc_tb.dut.u_lane%0d.u_coef%0d.u_macro", lane, m), fault_path))
+          fault_macros[6 * lane + m] = 1;
+      if (contains($sformatf("keitele_tlc_tb.dut.u_power%0d.u_ram.u_macro", lane), fault_path))
+        fault_macros[12 + lane] = 1;
+    end
+    if (fault_macros == 0)
+      fail($sformatf("+mbist_fault=%s names no macro", fault_path));
+    fault_ends = $value$plusargs("mbist_fault_until_ns=%f", fault_until_ns);
+  endfunction
+
+  function automatic bit fault_active();
+    return fault_macros != 0 && (!fault_ends || $realtime < fault_until_ns);
+  endfunction
+
   task automatic mbist_start();
     logic [95:0] out;
     if (bench_ir != IR_MBIST_RUN)
       tap_ir(IR_MBIST_RUN);
     tap_dr(1, 0, out);
     model.mbist_start();
+    expected_fails = fault_active() ? fault_macros : 0;
   endtask
 
   task automatic mbist_wait_done(output logic [15:0] status, input string when);
@@ -564,12 +602,14 @@ module keitele_tlc_tb;
     while (!status[0]) begin
       tap_idle(150);
       read_status(status, when);
-      if ($realtime - started > 400_000.0) begin
-        fail($sformatf("MBIST done not seen within 400 us (%s)", when));
+      if ($realtime - started > 47_000.0 * period_ns) begin
+        fail($sformatf("MBIST done not seen within 47,000 clk_core cycles (%s)", when));
         return;
       end
     end
     note($sformatf("MBIST done after about %0.1f us, status %h", ($realtime - started) / 1000.0, status));
+    if (expected_fails != 0 && !fault_active())
+      fail($sformatf("macro fault ended before the run was read (%s)", when));
     if (status[14:1] !== expected_fails)
       fail($sformatf("MBIST fail bits %b %s, expected %b", status[14:1], when, expected_fails));
   endtask
@@ -606,7 +646,7 @@ module keitele_tlc_tb;
   task automatic scan_exit();
     fork
       begin
-        #(2.0 * TCK_PERIOD_NS);
+        #(mode_delay());
         model.reset();
         out_was_stalled = 0;
         scan_mode_bench = 0;
@@ -763,7 +803,7 @@ module keitele_tlc_tb;
         rst_core_n = 1;
       end
       begin
-        #(2.0 * TCK_PERIOD_NS);
+        #(2.0 * tck_ns);
         trst_n = 1;
       end
     join
@@ -902,6 +942,12 @@ module keitele_tlc_tb;
     wait_idle(8000, "restart");
     check_no_worse_than_bypass(restart_chirp, restart_chirp + 4, "after a restart");
 
+    // a restart sent in mid-chirp waits for the next chirp start
+    push_chirp();
+    insert_config(60, 1, 3, 0, 1);
+    repeat (2) push_chirp();
+    wait_idle(3000, "restart sent in mid-chirp");
+
     read_status(status, "after configuration traffic");
     if (status[15])
       fail("alignment error set by well-formed traffic");
@@ -1010,7 +1056,7 @@ module keitele_tlc_tb;
           trst_assert();
           fork
             begin
-              #(2.0 * TCK_PERIOD_NS);
+              #(2.0 * tck_ns);
               trst_n = 1;
             end
           join_none
@@ -1085,7 +1131,7 @@ module keitele_tlc_tb;
     push_chirp();
     wait_cycles(100);
     expect_ready_high = 1;
-    tap_reset_pin(2.0 * TCK_PERIOD_NS);
+    tap_reset_pin(2.0 * tck_ns);
     check_idcode("in the first tck cycle after trst_n");
     expect_ready_high = 0;
     wait_idle(1000, "after trst_n alone");
@@ -1114,7 +1160,7 @@ module keitele_tlc_tb;
         begin
           #(tap_delay);
           trst_assert();
-          #(2.0 * TCK_PERIOD_NS);
+          #(2.0 * tck_ns);
           trst_n = 1;
         end
       join
@@ -1253,12 +1299,111 @@ module keitele_tlc_tb;
     push_chirp();
     push_chirp();
     wait_idle(1000, "after SCAN");
+
+    // Capture-IR straight to Exit1-IR keeps the captured 0101, which is MBIST_STATUS
+    tap_to_idle();
+    tap_step(1, 0, unused);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(1, 0, unused);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    check_length(16, "status after an instruction scan without Shift-IR");
+    tap_ir(IR_BYPASS);
+
+    // trst_n while tdo drives a 1 in Shift-DR
+    tap_ir(IR_IDCODE);
+    tap_to_idle();
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(0, 0, unused);
+    @(negedge tck);
+    #(0.25 * tck_ns);
+    if (tdo !== IDCODE[0])
+      fail("tdo is not IDCODE bit 0 in the first cycle of Shift-DR");
+    trst_assert();
+    #0.5;
+    if (tdo !== 1'b0)
+      fail("tdo not taken low at once by trst_n in Shift-DR");
+    #(2.0 * tck_ns);
+    trst_n = 1;
+    check_idcode("after trst_n in Shift-DR");
+
+    drain_sweep();
+  endtask
+
+  // Update-IR of MBIST_RUN and the earliest Update-DR after it
+  task automatic tap_fast_start();
+    bit unused;
+    tap_to_idle();
+    tap_step(1, 0, unused);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(0, 0, unused);
+    for (int i = 0; i < 4; i++)
+      tap_step(i == 3, IR_MBIST_RUN[i], unused);
+    tap_step(1, 0, unused);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(1, 0, unused);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    model.mbist_start();
+    if ($realtime - last_beat_ns > 4.0 * period_ns)
+      fail($sformatf("Update-DR %0.1f ns after the last beat, too late to reach its writes without the drain",
+                     $realtime - last_beat_ns));
+  endtask
+
+  // A start abandoned by trst_n in each cycle of its drain, then a start against a running input. The run
+  // needs tck close to the clk_core period, so that the second Update-DR falls within the write lag of the
+  // last beat and only the drain keeps the BIST_EN change clear of the last writes.
+  task automatic drain_sweep();
+    logic [95:0] out;
+    for (int offset = 0; offset < 24; offset++) begin
+      tap_ir(IR_MBIST_RUN);
+      fork
+        tap_dr(1, 0, out);
+        begin
+          wait (tap_state == UPDATE_DR);
+          @(posedge tck);
+          repeat (offset) @(posedge clk_core);
+          #(0.5 * period_ns);
+          trst_assert();
+        end
+      join
+      model.mbist_start();
+      #(2.0 * tck_ns);
+      trst_n = 1;
+
+      push_config(2, 3, 0, 1);
+      push_chirp();
+      wait_cycles(60);
+      tap_fast_start();
+      wait_cycles(80);
+      flush_input();
+      tap_ir(IR_BYPASS);
+      wait_idle(200, $sformatf("start against the input, drain cut after %0d cycles", offset));
+    end
+    push_config(2, 3, 0, 1);
+    repeat (2) push_chirp();
+    wait_idle(1000, "after the starts against the input");
   endtask
 
   task automatic run_mbist();
     logic [15:0] status;
     logic [95:0] out;
     bit unused;
+
+    // run with a fault in every macro that only background 1 shows, gone before the traffic starts
+    if (fault_macros == 0 || !fault_ends) begin
+      fail("no +mbist_fault and +mbist_fault_until_ns given");
+      return;
+    end
+    mbist_start();
+    mbist_wait_done(status, "with a fault in every macro");
+    tap_ir(IR_BYPASS);
+    if (fault_until_ns > $realtime)
+      #(fault_until_ns - $realtime);
 
     // function before MBIST
     push_config(2, 3, 0, 0);
@@ -1268,9 +1413,7 @@ module keitele_tlc_tb;
     // enter BIST mode in mid-chirp with traffic still offered
     repeat (2) push_chirp();
     wait_cycles(100);
-    tap_ir(IR_MBIST_RUN);
-    tap_dr(1, 0, out);
-    model.mbist_start();
+    mbist_start();
     mbist_wait_done(status, "first run");
     if (in_queue.size() == 0)
       fail("no traffic left waiting during MBIST");
@@ -1332,7 +1475,7 @@ module keitele_tlc_tb;
     tap_step(1, 0, unused);
     fork
       begin
-        #(2.0 * TCK_PERIOD_NS - lead_ns);
+        #(2.0 * tck_ns - lead_ns);
         core_reset_assert();
         #(4.0 * period_ns - 0.5);
         rst_core_n = 1;
@@ -1353,27 +1496,12 @@ module keitele_tlc_tb;
   endtask
 
   task automatic run_mbist_fault();
-    string fault_path;
     logic [15:0] status;
-    bit found = 0;
 
-    if (!$value$plusargs("mbist_fault=%s", fault_path)) begin
+    if (fault_macros == 0) begin
       fail("no +mbist_fault given");
       return;
     end
-    for (int lane = 0; lane < 2; lane++) begin
-      for (int m = 0; m < 6; m++)
-        if (contains(fault_path, $sformatf("u_lane%0d.u_coef%0d", lane, m))) begin
-          expected_fails[6 * lane + m] = 1;
-          found = 1;
-        end
-      if (contains(fault_path, $sformatf("u_power%0d", lane))) begin
-        expected_fails[12 + lane] = 1;
-        found = 1;
-      end
-    end
-    if (!found)
-      fail($sformatf("+mbist_fault=%s names no macro", fault_path));
 
     // stores stay untouched in bypass, so the fault cannot show in function
     push_config(2, 12, 1, 0);
@@ -1452,7 +1580,7 @@ module keitele_tlc_tb;
     push_chirp();
     scan_activity();
     flush_input();
-    tap_reset_pin(2.0 * TCK_PERIOD_NS);
+    tap_reset_pin(2.0 * tck_ns);
     wait_cycles(40);
     repeat (3) push_chirp();
     wait_idle(2000, "after SCAN left by trst_n");
@@ -1552,7 +1680,8 @@ module keitele_tlc_tb;
   initial begin
     build_scene();
     #0;
-    $display("run %s, seed %0d, clk_core %0.3f ns, tck %0.1f ns", test_name, seed, period_ns, TCK_PERIOD_NS);
+    $display("run %s, seed %0d, clk_core %0.3f ns, tck %0.1f ns", test_name, seed, period_ns, tck_ns);
+    read_fault();
     power_up();
     case (test_name)
       "workload":     run_workload();

@@ -50,6 +50,8 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
 
   real period_ns;
   bit fault_here;
+  int fault_value;
+  realtime fault_until;
   string instance_path;
   string fault_path;
 
@@ -57,6 +59,8 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   realtime b_time;
   logic [ADDR_BITS-1:0] a_word;
   logic [ADDR_BITS-1:0] b_word;
+  realtime a_enable_time;
+  realtime b_enable_time;
   realtime a_bist_change;
   realtime b_bist_change;
 
@@ -91,8 +95,8 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
 
   function automatic logic [WIDTH-1:0] stored(logic [ADDR_BITS-1:0] word);
     logic [WIDTH-1:0] value = memory[word];
-    if (fault_here && word == FAULT_WORD)
-      value[FAULT_BIT] = 1'b1;
+    if (fault_here && word == FAULT_WORD && $realtime < fault_until)
+      value[FAULT_BIT] = fault_value[0];
     return value;
   endfunction
 
@@ -104,14 +108,21 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     fault_here = 0;
     if ($value$plusargs("mbist_fault=%s", fault_path))
       fault_here = contains(instance_path, fault_path);
+    if (!$value$plusargs("mbist_fault_value=%d", fault_value))
+      fault_value = 1;
+    if (!$value$plusargs("mbist_fault_until_ns=%f", fault_until))
+      fault_until = 1.0e18;
     if (fault_here)
-      $display("%s: bit %0d of word %0d reads stuck at 1", instance_path, FAULT_BIT, FAULT_WORD);
+      $display("%s: bit %0d of word %0d reads stuck at %0d%s", instance_path, FAULT_BIT, FAULT_WORD, fault_value[0],
+               fault_until < 1.0e18 ? $sformatf(" before %0.0f ns", fault_until) : "");
     for (int i = 0; i < WORDS; i++)
       memory[i] = WIDTH'($urandom);
     a_read = WIDTH'($urandom);
     b_read = WIDTH'($urandom);
     a_time = -1000.0;
     b_time = -1000.0;
+    a_enable_time = -1000.0;
+    b_enable_time = -1000.0;
     a_bist_change = -1000.0;
     b_bist_change = -1000.0;
     read_next = 0;
@@ -121,11 +132,16 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
 
   // port A
   always @(posedge a_clk) begin
+    if (A_MEN || A_BIST_MEN) begin
+      a_enable_time = $realtime;
+      if ($realtime - a_bist_change < 1.5 * period_ns)
+        $error("%s: port A enabled within one cycle of an A_BIST_EN change", instance_path);
+      if (A_MEN && A_BIST_EN)
+        $error("%s: A_MEN high while A_BIST_EN selects the BIST pins", instance_path);
+    end
     if (a_men && (a_wen || a_ren)) begin
       if (b_time == $realtime && b_word == a_addr)
         $error("%s: ports A and B address word %0d in one cycle", instance_path, a_addr);
-      if ($realtime - a_bist_change < 1.5 * period_ns)
-        $error("%s: port A operation within one cycle of an A_BIST_EN change", instance_path);
       a_time = $realtime;
       a_word = a_addr;
       if (!A_BIST_EN && a_ren && !a_wen) begin
@@ -145,11 +161,16 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   // port B
   always @(posedge b_clk) begin
     bit found;
+    if (B_MEN || B_BIST_MEN) begin
+      b_enable_time = $realtime;
+      if ($realtime - b_bist_change < 1.5 * period_ns)
+        $error("%s: port B enabled within one cycle of a B_BIST_EN change", instance_path);
+      if (B_MEN && B_BIST_EN)
+        $error("%s: B_MEN high while B_BIST_EN selects the BIST pins", instance_path);
+    end
     if (b_men && (b_wen || b_ren)) begin
       if (a_time == $realtime && a_word == b_addr)
         $error("%s: ports A and B address word %0d in one cycle", instance_path, b_addr);
-      if ($realtime - b_bist_change < 1.5 * period_ns)
-        $error("%s: port B operation within one cycle of a B_BIST_EN change", instance_path);
       b_time = $realtime;
       b_word = b_addr;
       // a function write must land on the word that port A read for the same beat
@@ -171,18 +192,23 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     end
   end
 
-  // no operation in the cycle of a BIST_EN change or the one after it. A change away from a clock edge
-  // comes from rst_core_n, which clears every flag, so the cycle before it is not checked.
+  // MEN and BIST_MEN low in the cycle of a BIST_EN change, the one after it and, for a rise, the one before it.
+  // A fall away from a clock edge comes from rst_core_n, which clears every flag, so the cycle before a fall
+  // is not checked.
   always @(A_BIST_EN) begin
     a_bist_change = $realtime;
-    if (a_time == $realtime)
-      $error("%s: port A operation in the cycle of an A_BIST_EN change", instance_path);
+    if (a_enable_time == $realtime)
+      $error("%s: port A enabled in the cycle of an A_BIST_EN change", instance_path);
+    else if (A_BIST_EN === 1'b1 && $realtime - a_enable_time < 1.5 * period_ns)
+      $error("%s: port A enabled in the cycle before A_BIST_EN rises", instance_path);
   end
 
   always @(B_BIST_EN) begin
     b_bist_change = $realtime;
-    if (b_time == $realtime)
-      $error("%s: port B operation in the cycle of a B_BIST_EN change", instance_path);
+    if (b_enable_time == $realtime)
+      $error("%s: port B enabled in the cycle of a B_BIST_EN change", instance_path);
+    else if (B_BIST_EN === 1'b1 && $realtime - b_enable_time < 1.5 * period_ns)
+      $error("%s: port B enabled in the cycle before B_BIST_EN rises", instance_path);
   end
 
   assign A_DOUT = a_read;
