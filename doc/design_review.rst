@@ -23,8 +23,8 @@ testbench run (``+test=NAME``) or flow run that covers the case.
      - The angle and pair index travel with each beat. Port A and port B
        each have their own enable, clock gate and address, taken from the
        stage that uses them.
-     - ``workload`` (two passes of 12 angles, every residual against the
-       model); assertion in the lane that each port B write lands on the
+     - ``workload`` (three passes of 12 angles, every residual against
+       the model); assertion in the lane that each port B write lands on the
        address that port A read for that beat
    * - R2
      - high
@@ -63,7 +63,8 @@ testbench run (``+test=NAME``) or flow run that covers the case.
      - An MBIST start clears all flags. Leaving scan mode resets the
        ``clk_core`` domain.
      - ``mbist`` (function, MBIST, function, against the model),
-       ``scan_exit``; ``trst_n`` in mid-shift on the final netlist
+       ``scan``; ``make trst-shift-sim`` (``trst_n`` in mid-shift on the
+       stitched netlist, then a chirp)
    * - R6
      - high
      - Hold was cut on every path between the clocks. In shift those are
@@ -158,4 +159,6 @@ testbench run (``+test=NAME``) or flow run that covers the case.
        instruction.
      - Leaving scan mode at Update-IR also clears the start request and
        the copy of done.
-     - ``scan_exit``; the gate-level scan simulation
+     - ``scan``; ``make scan-exit-sim`` (all chains loaded with the
+       request and the copy of done at 1, exit by BYPASS, no run after
+       200 us in BIST mode)

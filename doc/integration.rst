@@ -92,7 +92,9 @@ then keeps ``tms`` low. There are 16 chains from ``scan_in[i]`` to
 cell order, the clock domain of each cell and the lockup latches. The TAP
 description gives the instruction register, the opcodes and the data
 registers with their bit maps. Memory BIST is started and read through the
-TAP (MBIST_RUN, then MBIST_STATUS until done).
+TAP (MBIST_RUN, then MBIST_STATUS until done). ``scan_en`` must be tied
+low in mission mode, because it drives the scan multiplexers and the clock
+gates' test enables in every mode.
 
 Hand-off files
 --------------

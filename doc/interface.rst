@@ -285,7 +285,8 @@ significant bit first.
      - sticky alignment error
 
 The fail bits read zero while done is zero. The alignment error reads at
-any time and is cleared only by ``rst_core_n``.
+any time and is cleared by ``rst_core_n`` and by leaving scan mode, which
+resets the ``clk_core`` domain.
 
 Start and done
 --------------
@@ -343,3 +344,9 @@ and ``tck`` in phase at 50 MHz with ``scan_en`` high to shift. The chains,
 their lengths and cell order are listed in the hand-off chain description.
 The TAP's state, instruction and mode registers and the ``clk_core``
 synchronizer stages that hold the mode are not in any chain.
+
+``scan_en`` drives the scan multiplexers and the clock gates' test enables
+in every mode, so it must be low outside scan shift. When scan mode is
+left by ``trst_n`` in mid-shift, ``scan_en`` must fall by the release of
+``trst_n``, because the core reset that the exit causes lasts two
+``clk_core`` edges.

@@ -6,7 +6,7 @@ SCAN_NETLIST ?= $(BUILD)/4_stitch.v
 GATE_NETLIST ?= $(BUILD)/1_2_yosys.v
 MBIST_FAULT ?= u_lane1.u_coef3
 
-.PHONY: stitch tap-description chains-check scan-sim gate-sim mbist-gate-sim
+.PHONY: stitch tap-description chains-check scan-sim scan-exit-sim trst-shift-sim gate-sim mbist-gate-sim
 
 stitch: $(BUILD)/4_stitch.odb
 
@@ -25,6 +25,14 @@ chains-check: $(HANDOFF)/chains.json
 
 scan-sim: $(HANDOFF)/chains.json
 	python3 tests/scan/run_scan_sim.py --netlist $(SCAN_NETLIST) --chains $(HANDOFF)/chains.json --work $(DFT_WORK)/scan_sim
+
+scan-exit-sim: $(HANDOFF)/chains.json
+	python3 tests/scan/run_scan_sim.py --test exit --netlist $(SCAN_NETLIST) --chains $(HANDOFF)/chains.json \
+	  --work $(DFT_WORK)/scan_exit_sim
+
+trst-shift-sim: $(HANDOFF)/chains.json
+	python3 tests/scan/run_scan_sim.py --test trst --netlist $(SCAN_NETLIST) --chains $(HANDOFF)/chains.json \
+	  --work $(DFT_WORK)/trst_shift_sim
 
 gate-sim:
 	python3 tests/gates/run_gate_sim.py reset --netlist $(GATE_NETLIST) --work $(DFT_WORK)/gate_sim
