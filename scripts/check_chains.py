@@ -105,15 +105,15 @@ def check(description):
         if between:
             faults.append(f"{name}: chain ends on a lockup latch")
 
-        leading = 0
-        while leading < len(flops) and flops[leading]["edge"] == "fall":
-            leading += 1
-        for cell in flops[leading:]:
+        # a falling-edge cell between two rising ones adds no shift cycle; at
+        # either end of a chain the port's half-period delay leaves it no time
+        for cell in (flops[0], flops[-1]):
             if cell["edge"] != "rise":
-                faults.append(f"{name}: falling-edge cell {cell['instance']} behind a rising-edge cell")
-        if chain.get("flush_cycles") != len(flops) - leading:
+                faults.append(f"{name}: falling-edge cell {cell['instance']} at a chain end")
+        rising = sum(1 for cell in flops if cell["edge"] == "rise")
+        if chain.get("flush_cycles") != rising:
             faults.append(f"{name}: stated flush of {chain.get('flush_cycles')} cycles, "
-                          f"{len(flops) - leading} rising-edge flops listed")
+                          f"{rising} rising-edge flops listed")
 
         if first_stage(flops[-1]):
             faults.append(f"{name}: ends on synchronizer first stage {flops[-1]['instance']} ({flops[-1]['register']})")

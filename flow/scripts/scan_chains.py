@@ -339,8 +339,13 @@ def order_chains(args):
     outputs = [ports[f"{args.scan_out}[{i}]"] for i in range(chains)]
     centre = (sum(p[0] for p in inputs) / chains, sum(p[1] for p in inputs) / chains)
 
-    # Falling-edge cells go first in a chain, where each still holds a bit of
-    # its own and needs no lockup latch.
+    # Falling-edge cells are spliced in between two rising cells, away from
+    # the chain ends: at a chain's head the scan input's half-period delay
+    # and the half-period launch to the falling edge leave no time (shift
+    # setup -1.4 ns at slow), and at its tail the scan output's delay does
+    # the same. In shift the clocks are in phase, so a falling cell between
+    # rising cells of either clock has half a period on each side and needs
+    # no lockup latch.
     leading = [u for u in range(len(units)) if cells[units[u][0]]["edge"] != "rise"]
     rest = [u for u in range(len(units)) if cells[units[u][0]]["edge"] == "rise"]
     rest_points = [points[u] for u in rest]
@@ -399,18 +404,24 @@ def order_chains(args):
     cuts.reverse()
     results = [path[cuts[k]:cuts[k + 1]] for k in range(chains)]
 
-    # each falling-edge cell heads the nearest chain end; the two-value
+    # each falling-edge cell goes where it lengthens a chain least, between
+    # two rising cells that need no lockup latch between them; the two-value
     # length window above leaves room for it
     fixed = set()
     for u in leading:
         choices = []
         for k, sequence in enumerate(results):
-            if k not in fixed:
-                choices.append((distance(points[u], points[sequence[0]]), k, False))
-                choices.append((distance(points[u], points[sequence[-1]]), k, True))
-        _, k, reverse = min(choices)
-        sequence = results[k][::-1] if reverse else results[k]
-        results[k] = [u] + sequence
+            if k in fixed:
+                continue
+            for i in range(len(sequence) - 1):
+                a, b = cells[units[sequence[i]][-1]], cells[units[sequence[i + 1]][0]]
+                if a["edge"] == "rise" and b["edge"] == "rise" and not lockup_needed(sequence[i], sequence[i + 1]):
+                    added = distance(points[sequence[i]], points[u]) + distance(points[u], points[sequence[i + 1]])
+                    choices.append((added - distance(points[sequence[i]], points[sequence[i + 1]]), k, i))
+        if not choices:
+            sys.exit(f"scan_chains: no place between rising cells for {units[u][0]}")
+        _, k, i = min(choices)
+        results[k] = results[k][:i + 1] + [u] + results[k][i + 1:]
         fixed.add(k)
 
     # port assignment and direction

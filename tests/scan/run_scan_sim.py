@@ -78,12 +78,14 @@ def find_cell(chains, pattern):
 
 
 def cell_depth(chains, index, position):
-    # flops ahead of the cell, which is the number of shift edges between its
-    # bit and the last one; lockup latches add none, falling-edge flops are not handled
+    # rising-edge flops ahead of the cell, which is the number of shift edges
+    # between its bit and the last one; lockup latches and falling-edge flops
+    # add none
     chain = chains[index]
-    ahead = [c for c in chain["cells"][:position + 1] if c["kind"] != "lockup"]
-    if chain["flush_cycles"] != chain["length"] or any(c["edge"] != "rise" for c in ahead):
-        raise RuntimeError(f"chain {index} has falling-edge flops ahead of position {position}")
+    cell = chain["cells"][position]
+    if cell["kind"] == "lockup" or cell["edge"] != "rise":
+        raise RuntimeError(f"chain {index} position {position} is not a rising-edge flop")
+    ahead = [c for c in chain["cells"][:position + 1] if c["kind"] != "lockup" and c["edge"] == "rise"]
     return len(ahead) - 1
 
 
