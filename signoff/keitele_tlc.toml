@@ -1,10 +1,14 @@
 include = "signoff/keitele_tlc.limits.toml"
 design = "design.json"
 
+# the stage databases; a trial run elsewhere is judged with -D layout=FOLDER
+[vars]
+layout = "build/keitele_tlc"
+
 [files]
 synth = "build/keitele_tlc/1_2_yosys.v"
-odb = "build/keitele_tlc/6_final.odb"
-gds = "build/keitele_tlc/6_final.gds"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 # modes
 [[mode]]
@@ -96,3 +100,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones after floorplan and the chains are stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latches where a scan chain passes between tck and clk_core flops, open while the launching clock is low"

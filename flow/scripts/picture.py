@@ -24,7 +24,7 @@ for instance in top.each_inst():
     box = instance.bbox()
     if instance.cell.name.startswith("RM_IHPSG13"):
         canvas.shapes(layers["macros"]).insert(box)
-    elif instance.cell.name.startswith("sg13g2_"):
+    elif instance.cell.name.startswith("sg13g2_") and not instance.cell.name.startswith("sg13g2_fill"):
         cells.insert(box.enlarged(2000, 2000))
 canvas.shapes(layers["cells"]).insert(cells.merged().sized(-2000))
 canvas.shapes(layers["outline"]).insert(top.bbox())
