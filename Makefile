@@ -21,7 +21,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
   WORK_HOME=$(CURDIR)/$(BUILD)/orfs RESULTS_DIR=$(CURDIR)/$(BUILD) LOG_DIR=$(CURDIR)/$(LOGS) \
   REPORTS_DIR=$(CURDIR)/$(REPORTS) OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects NUM_CORES=$(THREADS)
 
-.PHONY: all synth floorplan scan pdn place reports picture check early bench ci signoff clean FORCE
+.PHONY: all synth floorplan scan pdn place reports picture check early bench ci cts grt route final signoff clean FORCE
 
 all: reports picture check
 
@@ -42,6 +42,11 @@ $(eval $(call stamp,pdn,$(BUILD)/3_scan.odb flow/scripts/open.tcl flow/scripts/p
 $(eval $(call stamp,place,$(BUILD)/3_pdn.odb flow/scripts/open.tcl flow/scripts/place.tcl $(SDC)))
 $(eval $(call stamp,reports,$(BUILD)/4_place.odb flow/scripts/open.tcl flow/scripts/report_place.tcl $(SDC)))
 $(eval $(call stamp,picture,$(BUILD)/4_place.def flow/scripts/picture.py))
+$(eval $(call stamp,cts,$(BUILD)/4_stitch.odb flow/scripts/open.tcl flow/scripts/cts.tcl flow/scripts/repair.tcl $(SDC)))
+$(eval $(call stamp,grt,$(BUILD)/5_cts.odb flow/scripts/open.tcl flow/scripts/route.tcl flow/scripts/repair.tcl $(SDC)))
+$(eval $(call stamp,route,$(BUILD)/6_grt.odb flow/scripts/open.tcl flow/scripts/route.tcl flow/scripts/repair.tcl $(SDC)))
+$(eval $(call stamp,final,$(BUILD)/6_route.odb flow/scripts/open.tcl flow/scripts/finish.tcl))
+$(eval $(call stamp,routed_picture,$(BUILD)/6_final.def flow/scripts/picture.py))
 
 # synthesis
 synth: $(BUILD)/1_synth.odb
@@ -106,8 +111,34 @@ ci:
 	done
 	@echo "11 passed, 0 failed"
 
-signoff: all
+# clock tree, routing, fill and GDS
+cts: $(BUILD)/5_cts.odb
+grt: $(BUILD)/6_grt.odb
+route: $(BUILD)/6_route.odb
+final: $(BUILD)/6_final.odb
+
+$(BUILD)/5_cts.odb: $(STAMPS)/cts.hash
+	( time PLACED_DB=4_stitch.odb $(OPENROAD) flow/scripts/cts.tcl ) 2>&1 | tee $(LOGS)/5_cts.log
+
+$(BUILD)/6_grt.odb: $(STAMPS)/grt.hash
+	( time ROUTE_STEP=global $(OPENROAD) flow/scripts/route.tcl ) 2>&1 | tee $(LOGS)/6_grt.log
+
+$(BUILD)/6_route.odb: $(STAMPS)/route.hash
+	( time ROUTE_STEP=detailed $(OPENROAD) flow/scripts/route.tcl ) 2>&1 | tee $(LOGS)/6_route.log
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(STAMPS)/final.hash
+	( time ROUTED_DB=6_route.odb $(OPENROAD) flow/scripts/finish.tcl ) 2>&1 | tee $(LOGS)/6_final.log
+
+$(BUILD)/6_final.png: $(STAMPS)/routed_picture.hash
+	klayout -zz -rd def_file=$(BUILD)/6_final.def -rd png_file=$@ -r flow/scripts/picture.py
+
+# sign-off: every stage to GDS, the command, then the project's own checks
+# on the final netlist
+signoff: all final $(BUILD)/6_final.png
 	signoff run signoff/keitele_tlc.toml -j $(THREADS)
+	$(MAKE) --no-print-directory chains-check tap-description
+	$(MAKE) --no-print-directory scan-sim scan-exit-sim trst-shift-sim SCAN_NETLIST=$(BUILD)/6_final.v
+	$(MAKE) --no-print-directory gate-sim mbist-gate-sim GATE_NETLIST=$(BUILD)/6_final.v
 
 clean:
 	rm -rf $(BUILD) build/signoff_bench
