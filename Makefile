@@ -16,12 +16,13 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 export BUILD_DIR := $(BUILD)
 
 include flow/dft.mk
+include flow/pd.mk
 
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD)/orfs RESULTS_DIR=$(CURDIR)/$(BUILD) LOG_DIR=$(CURDIR)/$(LOGS) \
   REPORTS_DIR=$(CURDIR)/$(REPORTS) OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects NUM_CORES=$(THREADS)
 
-.PHONY: all synth floorplan scan pdn place reports picture check early bench ci cts grt route final signoff clean FORCE
+.PHONY: all synth floorplan scan pdn place reports picture check early bench ci cts grt route eco final signoff clean FORCE
 
 all: reports picture check
 
@@ -45,7 +46,8 @@ $(eval $(call stamp,picture,$(BUILD)/4_place.def flow/scripts/picture.py))
 $(eval $(call stamp,cts,$(BUILD)/4_stitch.odb flow/scripts/open.tcl flow/scripts/cts.tcl flow/scripts/repair.tcl $(SDC)))
 $(eval $(call stamp,grt,$(BUILD)/5_cts.odb flow/scripts/open.tcl flow/scripts/route.tcl flow/scripts/repair.tcl $(SDC)))
 $(eval $(call stamp,route,$(BUILD)/6_grt.odb flow/scripts/open.tcl flow/scripts/route.tcl flow/scripts/repair.tcl $(SDC)))
-$(eval $(call stamp,final,$(BUILD)/6_route.odb flow/scripts/open.tcl flow/scripts/finish.tcl))
+$(eval $(call stamp,eco,$(BUILD)/6_route.odb flow/scripts/open.tcl flow/scripts/eco.tcl flow/scripts/repair.tcl $(SDC)))
+$(eval $(call stamp,final,$(BUILD)/6_eco.odb flow/scripts/open.tcl flow/scripts/finish.tcl))
 $(eval $(call stamp,routed_picture,$(BUILD)/6_final.def flow/scripts/picture.py))
 
 # synthesis
@@ -111,10 +113,11 @@ ci:
 	done
 	@echo "11 passed, 0 failed"
 
-# clock tree, routing, fill and GDS
+# clock tree, routing, ECO, fill and GDS
 cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/6_grt.odb
 route: $(BUILD)/6_route.odb
+eco: $(BUILD)/6_eco.odb
 final: $(BUILD)/6_final.odb
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts.hash
@@ -126,15 +129,18 @@ $(BUILD)/6_grt.odb: $(STAMPS)/grt.hash
 $(BUILD)/6_route.odb: $(STAMPS)/route.hash
 	( time ROUTE_STEP=detailed $(OPENROAD) flow/scripts/route.tcl ) 2>&1 | tee $(LOGS)/6_route.log
 
+$(BUILD)/6_eco.odb: $(STAMPS)/eco.hash
+	( time $(OPENROAD) flow/scripts/eco.tcl ) 2>&1 | tee $(LOGS)/6_eco.log
+
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(STAMPS)/final.hash
-	( time ROUTED_DB=6_route.odb $(OPENROAD) flow/scripts/finish.tcl ) 2>&1 | tee $(LOGS)/6_final.log
+	( time ROUTED_DB=6_eco.odb $(OPENROAD) flow/scripts/finish.tcl ) 2>&1 | tee $(LOGS)/6_final.log
 
 $(BUILD)/6_final.png: $(STAMPS)/routed_picture.hash
 	klayout -zz -rd def_file=$(BUILD)/6_final.def -rd png_file=$@ -r flow/scripts/picture.py
 
 # sign-off: every stage to GDS, the command, then the project's own checks
 # on the final netlist
-signoff: all final $(BUILD)/6_final.png
+signoff: all final $(BUILD)/6_final.png views
 	signoff run signoff/keitele_tlc.toml -j $(THREADS)
 	$(MAKE) --no-print-directory chains-check tap-description
 	$(MAKE) --no-print-directory scan-sim scan-exit-sim trst-shift-sim SCAN_NETLIST=$(BUILD)/6_final.v

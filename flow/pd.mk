@@ -1,0 +1,36 @@
+# included by the main Makefile once BUILD, LOGS, REPORTS, SDC and OPENROAD are set
+
+HANDOFF ?= $(BUILD)/handoff
+PD_COMMON := flow/scripts/open.tcl flow/scripts/repair.tcl $(SDC)
+PD_MODES := func shift
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := shift capture bist jtag
+
+.PHONY: views pd-reports layout-picture
+
+# timing after each stage, slow and fast corners
+pd-reports: $(foreach stage,5_cts 6_grt 6_route 6_final,$(foreach mode,$(PD_MODES),$(REPORTS)/$(stage)_$(mode).rpt))
+
+define stage_report
+$(REPORTS)/$(1)_%.rpt: $(BUILD)/$(1).odb flow/scripts/report_stage.tcl flow/scripts/open.tcl $(SDC)
+	( time STAGE=$(1) PARASITICS=$(2) SIGNOFF_MODE=$$* $(OPENROAD) flow/scripts/report_stage.tcl ) 2>&1 \
+	  | tee $(LOGS)/$(1)_report_$$*.log
+endef
+$(eval $(call stage_report,5_cts,placement))
+$(eval $(call stage_report,6_grt,global_route))
+$(eval $(call stage_report,6_route,extracted))
+$(eval $(call stage_report,6_final,extracted))
+
+# hand-off views, one corner and one mode a session
+views: $(HANDOFF)/keitele_tlc.lef
+
+$(HANDOFF)/keitele_tlc.lef: $(BUILD)/6_final.odb flow/scripts/views.tcl $(SDC)
+	mkdir -p $(HANDOFF)
+	for corner in $(VIEW_CORNERS); do \
+	  ( time VIEW_CORNER=$$corner SIGNOFF_MODE=func $(OPENROAD) flow/scripts/views.tcl ) 2>&1 \
+	    | tee $(LOGS)/views_$${corner}_func.log; \
+	done
+	for mode in $(VIEW_MODES); do \
+	  ( time VIEW_CORNER=slow SIGNOFF_MODE=$$mode $(OPENROAD) flow/scripts/views.tcl ) 2>&1 \
+	    | tee $(LOGS)/views_slow_$$mode.log; \
+	done

@@ -1,0 +1,53 @@
+set ::clock_tree_built 1
+set input_db $::env(ROUTED_DB)
+source flow/scripts/open.tcl
+
+set block [ord::get_db_block]
+set design [$block getName]
+
+# fill
+# Plain fill cells only: the decap cells break Metal1 spacing (M1.b) here.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+check_supplies
+
+# final database and views
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+write_verilog -include_pwr_gnd $build/6_final_pg.v
+
+# stream
+# The layout reader finds the LEF files relative to the DEF's folder, so the
+# technology file is written with paths from there. With absolute or
+# wrongly based paths the vias are lost with only a warning.
+set lyt_in [open $platform/sg13g2.lyt]
+set lyt [read $lyt_in]
+close $lyt_in
+set def_folder [file normalize $build]
+set lefs {}
+foreach lef [concat $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef $::env(ADDITIONAL_LEFS)] {
+  set parts [file split [file normalize $lef]]
+  set base [file split $def_folder]
+  set common 0
+  while {$common < [llength $base] && [lindex $parts $common] eq [lindex $base $common]} {
+    incr common
+  }
+  set relative [concat [lrepeat [expr {[llength $base] - $common}] ..] [lrange $parts $common end]]
+  append lefs "<lef-files>[file join {*}$relative]</lef-files>"
+}
+regsub {<lef-files>.*?</lef-files>} $lyt $lefs lyt
+regsub {<map-file>.*?</map-file>|<map-file\s*/>} $lyt "<map-file>$platform/sg13g2.map</map-file>" lyt
+file mkdir $build/objects
+set lyt_file $build/objects/$design.lyt
+set lyt_out [open $lyt_file w]
+puts -nonewline $lyt_out $lyt
+close $lyt_out
+
+set gds_files [concat $platform/gds/sg13g2_stdcell.gds $::env(ADDITIONAL_GDS)]
+set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+exec klayout -zz -rd design_name=$design -rd in_def=$build/6_final.def -rd in_files=$gds_files \
+  -rd seal_file= -rd out_file=$build/6_final.gds -rd tech_file=$lyt_file -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+puts "finish: wrote $build/6_final.gds"

@@ -1,0 +1,104 @@
+set ::clock_tree_built 1
+set step $::env(ROUTE_STEP)
+set input_db [dict get {global 5_cts.odb detailed 6_grt.odb} $step]
+source flow/scripts/open.tcl
+source $platform/setRC.tcl
+source flow/scripts/repair.tcl
+
+set block [ord::get_db_block]
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+set diode sg13g2_antennanp
+set reports $build/reports
+file mkdir $reports
+
+# layers
+# Signals and clocks use Metal2 to Metal5, with Metal1 for pin access only.
+# Metal2 is kept mostly for pin access, and Metal3 half free, which
+# shortened detailed routing at this size.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+proc route_changes {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::reports/6_grt_incremental.rpt
+}
+
+if {$step eq "global"} {
+
+  # global route
+  # Overflow stops the stage, since detailed routing would not converge.
+  pin_access
+  if {[catch {global_route -congestion_iterations 50 -congestion_report_file $reports/6_grt_congestion.rpt \
+      -verbose} message]} {
+    write_db $build/6_grt_failed.odb
+    error "global route: $message; see $reports/6_grt_congestion.rpt and 6_grt_failed.odb"
+  }
+
+  # timing repair
+  # scan_en is left out of setup repair as at the clock tree.
+  set_false_path -setup -from [get_ports scan_en]
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  repair_design -slew_margin 10 -cap_margin 10
+  route_changes
+  estimate_parasitics -global_routing
+  useful_skew
+  route_changes
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+  remove_buffer_chains
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
+  route_changes
+  repair_shift_hold global_routing
+  route_changes
+
+  # The hold buffers on the SRAM inputs come with slow edges, and the fast
+  # SRAM view limits input slew to 0.38 ns.
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 10 -cap_margin 10
+  route_changes
+
+  # antennas
+  repair_antennas $diode -iterations 5 -ratio_margin 30
+  check_placement -verbose
+  check_antennas -report_file $reports/6_grt_antennas.rpt
+
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_design_area
+  write_db $build/6_grt.odb
+
+} else {
+
+  if {![grt::have_routes]} {
+    error "6_grt.odb holds no global route"
+  }
+
+  # detailed route
+  # Each round of antenna repair is followed by another detailed route.
+  set route_options [list \
+    -output_drc $reports/6_route_drc.rpt -output_maze $reports/6_route_maze.log -verbose 1]
+  detailed_route {*}$route_options
+  for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/6_route_antennas.rpt] > 0} {incr round} {
+    repair_antennas $diode -iterations 5
+    detailed_route {*}$route_options
+  }
+  check_antennas -report_file $reports/6_route_antennas.rpt
+
+  set markers 0
+  if {[file exists $reports/6_route_drc.rpt]} {
+    set handle [open $reports/6_route_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+  }
+  puts "route: $markers detailed-route violations"
+  report_design_area
+  write_db $build/6_route.odb
+}

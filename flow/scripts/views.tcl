@@ -1,0 +1,76 @@
+set ::clock_tree_built 1
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set build $::env(BUILD_DIR)
+set corner $::env(VIEW_CORNER)
+set mode $::env(SIGNOFF_MODE)
+set handoff $build/handoff
+file mkdir $handoff
+
+# one corner a session
+# With several corners loaded, the fast view took the slow corner's
+# clock-to-output and hid hold misses at the top.
+set cell_libs {
+  slow sg13g2_stdcell_slow_1p08V_125C
+  typ sg13g2_stdcell_typ_1p20V_25C
+  fast sg13g2_stdcell_fast_1p32V_m40C
+}
+set macro_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+read_liberty $platform/lib/[dict get $cell_libs $corner].lib
+foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
+  read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_[dict get $macro_corners $corner].lib
+}
+read_db $build/6_final.odb
+set design [[ord::get_db_block] getName]
+
+# parasitics
+# Extracted once with the kit's rules; the capacitance is scaled by 1.12
+# at the slow corner and 0.88 at the fast one, as sign-off does with these
+# nominal rules.
+set raw $build/6_final.spef
+if {![file exists $raw] || [file mtime $raw] < [file mtime $build/6_final.odb]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $raw.tmp
+  file rename -force $raw.tmp $raw
+}
+set spef $handoff/${design}_$corner.spef
+set in [open $raw]
+set text [read $in]
+close $in
+set out [open $spef w]
+puts -nonewline $out [string map [list "*C_UNIT 1 PF" "*C_UNIT [dict get {slow 1.12 typ 1 fast 0.88} $corner] PF"] $text]
+close $out
+read_spef $spef
+
+# constraints
+# The views are written from a copy of the SDC without set_driving_cell,
+# since the model would otherwise count the clock port's driver into every
+# arc and the top would read hold from the block too optimistically.
+set in [open $::env(SDC_FILE)]
+set text [read $in]
+close $in
+regsub -all -line {^\s*set_driving_cell\M.*$} $text {} text
+set views_sdc $build/objects/${design}_views_$mode.sdc
+file mkdir [file dirname $views_sdc]
+set out [open $views_sdc w]
+puts -nonewline $out $text
+close $out
+read_sdc $views_sdc
+set_propagated_clock [all_clocks]
+
+# timing model and mode constraints
+if {$mode eq "func"} {
+  # write_timing_model counts source latency into the model
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
+}
+if {$corner eq "slow"} {
+  write_sdc -no_timestamp $handoff/${design}_$mode.sdc
+}
+
+# abstract and netlist
+if {$corner eq "slow" && $mode eq "func"} {
+  write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
+  write_verilog $handoff/$design.v
+}
+puts "views: $corner $mode written"
