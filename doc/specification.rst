@@ -352,6 +352,33 @@ after a macro operation. The contents are then undefined, which is
 harmless because the same reset clears every flag. A complete run takes 20,499 cycles
 (174 us).
 
+Size and lane count
+-------------------
+
+The first synthesis of the full RTL (run r01) gave these cell counts by
+unit, with each unit kept whole and without the buffers that ABC adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - lane 0 and lane 1
+     - 12,703 and 12,737
+   * - power update, two
+     - 3,551 and 3,557
+   * - output stage
+     - 2,830
+   * - aligner, sequencer, TAP, MBIST controller, synchronizers
+     - 1,107
+   * - total
+     - 36,485
+
+One lane, with its power unit, takes about 16,300 cells, so a one-lane
+build would come to about 20,200. Two lanes are nearer the planned 31,000,
+and ``LANES`` is 2. The one-lane map of the design review (R10) is
+therefore specified but not built.
+
 Floorplan and clocking
 ----------------------
 

@@ -3,8 +3,10 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is the worst
 setup slack at the slow corner in mode func (bist gave the same figures),
-with 5% OCV and 0.25 ns uncertainty. Before the clock tree the clocks are
-ideal, so hold is not given. Area is the standard-cell area without fill.
+with 5% OCV and 0.25 ns uncertainty, and hold the worst over all modes and
+corners. Before the clock tree the clocks are ideal, so hold is not given.
+The routed run's figures come from the sign-off run on the extracted
+layout. Area is the standard-cell area without fill.
 A record of each run is in the file named in the first column.
 
 .. list-table::
@@ -37,3 +39,12 @@ A record of each run is in the file named in the first column.
      - not routed
      - not routed
      - 633,331
+   * - ``r03_first_route``
+     - f87eafc
+     - GDS, full sign-off run
+     - -0.769
+     - -5.08
+     - -0.165
+     - 0
+     - see record
+     - 677,785

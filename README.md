@@ -10,46 +10,61 @@ lanes, twelve 512x32 coefficient macros and two 256x16 power macros, full
 muxed-D scan, a March C- memory BIST over all 14 macros and an IEEE 1149.1
 TAP.
 
-![Placed block](doc/images/keitele_tlc_placed.png)
+![Routed block](doc/images/keitele_tlc_routed.png)
 
-The block is **not signed off**. It has been synthesized, placed and
-stitched; the clock tree, routing and the full sign-off run are the open
-work listed below.
+The block is **not signed off**. It has been taken through the clock tree,
+routing, fill and GDS, and a full run of `signoff` in all five modes and at
+the slow, typical and fast corners ended with the failures listed in
+`signoff/pending` and below.
 
 ## Targets and results
 
-Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and the
+Slack is from the sign-off run on the extracted layout with 5% OCV and the
 specification's uncertainty. Each figure names the run record in `runs/`
-and the commit that made it.
+and the commit that made it. Run r03 was made from commit f87eafc with the
+clock-tree and routing stage scripts that were committed with this README.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core period | 8.51 ns | setup -0.282 ns placed, ideal clocks, func and bist | r02, 1c2715f |
-| chirp time | 256 cycles | 256 cycles (`FIGURE chirp_cycles`) | testbench `workload`, 891313e |
-| latency | at most 8 cycles | 6 cycles (`FIGURE latency_cycles`) | testbench `workload`, 891313e |
-| cells | 31,000 planned, 62,000 ceiling | 37,578 (36,485 without buffers) | r01, 3ded9d0 |
-| utilization | 53% | 51.62% placed | r02, 1c2715f |
+| clk_core period | 8.51 ns, setup met at slow | -0.769 ns in func, capture, bist and jtag (14 endpoints) | r03, f87eafc |
+| hold | met at every corner | -0.165 ns at slow, -0.114 ns at fast (output FIFO scan paths) | r03, f87eafc |
+| shift at 50 MHz | met | setup and hold met but the same FIFO hold paths | r03, f87eafc |
+| chirp time | 256 cycles | 256 cycles (`FIGURE chirp_cycles`) | testbench `workload`, 70d6c39 |
+| latency | at most 8 cycles | 6 cycles (`FIGURE latency_cycles`) | testbench `workload`, 70d6c39 |
+| cells | 31,000 planned, 62,000 ceiling | 37,578 (36,485 without buffers) at synthesis | r01, 3ded9d0 |
+| utilization | 53% | 53% after routing (51.62% placed) | r03, f87eafc |
 | outline | about 1.6:1 | core 2,817.12 x 1,757.70 um (1.60:1) | r01, 3ded9d0 |
-| scan chains | 16, lengths within 2 | 16, 238 to 239 flops | r02, 1c2715f |
-| scan hop | at most 150 um | 134.1 um | r02, 1c2715f |
-| lockup latches | at every change of clock domain | 8 | r02, 1c2715f |
-| coverage | 90% of lines and branches | 100% lines, 99.6% branches | signoff coverage, 891313e |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | signoff mutants, 891313e |
-| hold buffers | under 10% of cell area | not yet measured (no clock tree) | |
-| static IR drop | 1.6% at full-rate power, 2% in shift | not yet measured | |
-| DRC, LVS | clean | not yet routed | |
+| scan chains | 16, lengths within 2 | 16, 238 to 239 flops | r03, f87eafc |
+| scan hop | at most 150 um | 134.1 um | r03, f87eafc |
+| lockup latches | at every change of clock domain | 8 | r03, f87eafc |
+| hold buffers | under 10% of cell area | 1.22% (500 buffers, 8,239 um2) at global route | r03, f87eafc |
+| static IR drop, workload window | 1.6% | 0.64% on VDD, 0.66% on VSS | r03, f87eafc |
+| static IR drop, scan shift | 2% | not yet measured | |
+| DRC | clean | see `runs/r03_first_route.rst` | r03, f87eafc |
+| LVS | clean | clean (11 of 11 items) | r03, f87eafc |
+| routing | no violation | 0 detailed-route violations, no antenna violation | r03, f87eafc |
+| coverage | 90% of lines and branches | 100% lines, 100% branches | signoff coverage, 70d6c39 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff mutants, 70d6c39 |
 
 ## Status
 
 Closed: the specification and interface, the reference model and the
-self-checking testbench (12 runs, all passing), the RTL at full size, the
-constraints for the five modes, synthesis, the floorplan with macro and
-pin placement by query, scan replacement, the power grid, placement, and
-chain stitching with the chain and TAP descriptions.
+self-checking testbench (12 runs, all passing on the RTL and the
+synthesized netlist), the RTL at full size, the constraints for the five
+modes, synthesis, the floorplan with macro and pin placement by query,
+scan replacement, the power grid, placement, chain stitching with the
+chain and TAP descriptions, the clock tree, routing, fill and GDS. In run
+r03 these sign-off checks passed: lock, design, size, equiv, antenna,
+crossings, placement, grid, parasitics, corners, routing, bench, macros,
+coverage, power, constrained, exceptions, sdc, ir, mutants and lvs.
 
-Open: the clock tree, timing repair, routing, fill and GDS, the hand-off
-views, and the full sign-off run in every mode and corner. The open
-sign-off items stand in `signoff/pending`.
+Open, with their figures in `signoff/pending`: setup on lane 1's residual
+stage, hold on the output FIFO's scan paths, slew on the power unit's
+write data and the SRAM address pins, clock slew at typical on one gated
+bank, the RTL-to-netlist register match, and the scan run of the
+testbench on the final netlist. The hand-off views, the ECO stage, the
+IR drop at scan-shift activity and the gate-level scan and MBIST runs on
+the final netlist are not done yet. RTL freeze is not declared.
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -65,9 +80,13 @@ SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`).
 |---|---|
 | `make ci` | the test command: testbench, coverage and mutants through `signoff`, synthesis, floorplan, scan replacement, power grid, placement, placed timing, the floorplan check and `signoff run --early` |
 | `make` | synthesis to placement, placed timing, the layout picture and the floorplan check |
+| `make final` | clock tree, global and detailed routing, fill and the GDS |
+| `make signoff` | every stage to the GDS, the full `signoff` run, then the project's own checks on the final netlist |
 | `make stitch` | chain stitching by location, and the chain description |
 | `make chains-check` | the chain check (count, lengths, hops, lockup latches, chain ends) |
 | `make scan-sim` | scan shift through every chain on the stitched netlist, scan mode entered through the TAP |
+| `make scan-exit-sim` | chains loaded with ones, scan mode left by BYPASS, no MBIST run by itself |
+| `make trst-shift-sim` | `trst_n` in mid-shift, then a chirp whose residuals equal the signal |
 | `make gate-sim` | four-state simulation (Icarus): no control output unknown after reset |
 | `make mbist-gate-sim` | MBIST through the TAP on the netlist, passing and then failing on an injected fault |
 | `make tap-description` | the TAP description for hand-off |
