@@ -144,3 +144,65 @@ Known gaps
 * ``LANES`` = 1 is specified but not built, so it is not simulated.
 * The MBIST wait before ``BIST_EN`` matters only when ``tck`` is close to
   the ``clk_core`` period, so one run uses 20 ns for both clocks.
+
+Project checks seen failing
+---------------------------
+
+Each of the project's own checks was run once on a doctored input, kept
+outside the repository, and failed as shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - doctored input
+     - what it printed
+   * - floorplan check
+     - utilization target moved to 50%
+     - ``FAIL utilization 51.50% outside 44.0 to 50.0%``
+   * - floorplan check
+     - keep-out widened to 14 um
+     - ``FAIL _40138_ lies in the keep-out of u_lane1.u_coef5.u_macro``
+   * - floorplan check
+     - west column set to 500 um
+     - ``FAIL u_lane0.u_coef0.u_macro at x 494.96, expected 514.88``
+   * - flow: constraint that matches nothing
+     - a pin name changed in the SDC
+     - ``Error: ... 1 constraints match nothing``
+   * - flow: unconstrained endpoint
+     - residual output delays removed
+     - ``Error: report_place.tcl, 11 func: 66 untimed items``
+   * - flow: illegal macro
+     - a coefficient macro moved by 30 um
+     - ``Error: macros u_lane0.u_coef0.u_macro and u_lane0.u_coef1.u_macro overlap``
+   * - flow: unconnected supply
+     - a placed cell added without a supply
+     - ``Error: extra_buffer/VDD has no supply net``
+   * - flow: IR tap off its strap
+     - a tap moved by 16 um
+     - ``Error: VDD source at (1423.44, 1785.94) is not on a TopMetal1 strap of VDD``
+   * - scan replacement
+     - one flop held out of replacement
+     - ``Error: flops left without scan``
+   * - chain check
+     - a lockup latch removed; a chain ending on a synchronizer's first
+       stage; 15 chains; the r01 placement's hops
+     - ``check_chains: FAIL`` with the fault named
+   * - scan shift simulation
+     - one scan input moved to skip a cell
+     - ``15 passed, 1 failed``
+   * - scan exit simulation
+     - handshake reset of the start request tied inactive
+     - ``done reads 1 after 200.6 us``
+   * - trst_n in mid-shift
+     - the core reset bypass kept on
+     - 258 residual beats for 256, all wrong
+   * - four-state simulation
+     - reset removed from the FIFO indexes and ``res_out_valid``
+     - 211 errors
+   * - gate-level MBIST
+     - TAP description with two status bits swapped
+     - ``fail bits ...1000000000, expected ...0100000000``
+   * - TAP description writer
+     - MBIST_RUN opcode changed in a copy of the interface document
+     - ``opcode 0110 in the interface document, 0100 in the package``
