@@ -86,3 +86,30 @@ Diagnosis and next steps, by cause:
   netlist, which writes arbitrary words into the macros, and the bench's
   macro models treat those as function writes. The check is meant for
   function only.
+
+Worst slack by mode and corner in the sign-off run, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup typ
+     - setup fast
+     - hold slow
+     - hold typ
+     - hold fast
+   * - func, capture, bist, jtag
+     - -0.769
+     - +1.436
+     - +1.916
+     - -0.165
+     - -0.114
+     - -0.114
+   * - shift
+     - +4.566
+     - +5.426
+     - +5.906
+     - -0.165
+     - -0.114
+     - -0.114
