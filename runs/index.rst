@@ -46,5 +46,5 @@ A record of each run is in the file named in the first column.
      - -5.08
      - -0.165
      - 0
-     - see record
+     - 0
      - 677,785

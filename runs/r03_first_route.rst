@@ -44,8 +44,10 @@ Timing at global route, slow corner, estimated parasitics::
 The full sign-off run (``signoff run signoff/keitele_tlc.toml -D
 layout=build/run03``) passed lock, design, size, equiv, antenna,
 crossings, placement, grid, parasitics, corners, routing, bench, macros,
-coverage, power, constrained, exceptions, sdc, ir, mutants and lvs. It
-failed these, each now a row of ``signoff/pending``::
+coverage, power, constrained, exceptions, sdc, ir, mutants, lvs, drc
+(main and extra rules, 41 minutes) and goals. It failed these, each now a
+row of ``signoff/pending``, and record, since no ``runs/signoff.csv`` has
+been written yet::
 
     FAIL  slack  setup/func/slow_1p08V_125C: -0.76916 ns, u_lane1.r_3[1]$_DFF_P_/Q to
           u_lane1.u_residual.sum_q_q[4]$_DFF_P_/D; 14 of 9146 endpoints miss, by 5.083 ns in all

@@ -40,7 +40,7 @@ clock-tree and routing stage scripts that were committed with this README.
 | hold buffers | under 10% of cell area | 1.22% (500 buffers, 8,239 um2) at global route | r03, f87eafc |
 | static IR drop, workload window | 1.6% | 0.64% on VDD, 0.66% on VSS | r03, f87eafc |
 | static IR drop, scan shift | 2% | not yet measured | |
-| DRC | clean | see `runs/r03_first_route.rst` | r03, f87eafc |
+| DRC | clean | clean (3 of 3 items, main and extra rules) | r03, f87eafc |
 | LVS | clean | clean (11 of 11 items) | r03, f87eafc |
 | routing | no violation | 0 detailed-route violations, no antenna violation | r03, f87eafc |
 | coverage | 90% of lines and branches | 100% lines, 100% branches | signoff coverage, 70d6c39 |
@@ -56,7 +56,8 @@ scan replacement, the power grid, placement, chain stitching with the
 chain and TAP descriptions, the clock tree, routing, fill and GDS. In run
 r03 these sign-off checks passed: lock, design, size, equiv, antenna,
 crossings, placement, grid, parasitics, corners, routing, bench, macros,
-coverage, power, constrained, exceptions, sdc, ir, mutants and lvs.
+coverage, power, constrained, exceptions, sdc, ir, mutants, lvs, drc and
+goals.
 
 Open, with their figures in `signoff/pending`: setup on lane 1's residual
 stage, hold on the output FIFO's scan paths, slew on the power unit's
