@@ -22,7 +22,7 @@ the slow, typical and fast corners ended with the failures listed in
 Slack is from the sign-off run on the extracted layout with 5% OCV and the
 specification's uncertainty. Each figure names the run record in `runs/`
 and the commit that made it. Run r03 was made from commit f87eafc with the
-clock-tree and routing stage scripts that were committed with this README.
+clock-tree and routing stage scripts of commit 7edcc9c.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
