@@ -1,6 +1,6 @@
 set input_db $::env(PLACED_DB)
 source flow/scripts/open.tcl
-source $platform/setRC.tcl
+source flow/scripts/rc.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -342,6 +342,11 @@ write_db $build/5_1_tree.odb
 # its paths are left out of setup repair.
 source flow/scripts/repair.tcl
 set_false_path -setup -from [get_ports scan_en]
+
+# Repair holds slews under 1 ns. The Liberty limits reach 2.5 ns at the
+# slow corner, where a small gate on a long wire lost up to 2 ns once
+# routed.
+set_max_transition 1.0 [current_design]
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 remove_buffer_chains
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose

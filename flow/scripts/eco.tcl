@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 set input_db 6_route.odb
 source flow/scripts/open.tcl
+source flow/scripts/rc.tcl
 source flow/scripts/repair.tcl
 
 set block [ord::get_db_block]
@@ -8,31 +9,22 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 set reports $build/reports
 set_false_path -setup -from [get_ports scan_en]
 
+# Repair holds slews under 1 ns. The Liberty limits reach 2.5 ns at the
+# slow corner, where a small gate on a long wire lost up to 2 ns once
+# routed.
+set_max_transition 1.0 [current_design]
+
 # parasitics
-# As for the stage reports: the kit's rules, with the capacitance scaled
-# by 1.12 at the slow corner and 0.88 at the fast one.
-proc read_extracted {} {
-  global build
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $build/6_eco_raw.spef
-  set in [open $build/6_eco_raw.spef]
-  set text [read $in]
-  close $in
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set out [open $build/6_eco_$corner.spef w]
-    puts -nonewline $out [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
-    close $out
-    read_spef -corner $corner $build/6_eco_$corner.spef
-  }
-}
-read_extracted
+source flow/scripts/parasitics.tcl
+read_extracted $build/6_route.odb $build/6_route.spef {slow 1.12 fast 0.88}
 
 # {setup, hold} worst slack and electrical violations
 proc misses {} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
-  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set electrical [regexp -all -line {\(VIOLATED\)$} [sta::redirect_string_end]]
   puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout violations" \
     [expr {$setup * 1e9}] [expr {$hold * 1e9}] $electrical]
   return [list $setup $hold $electrical]
@@ -46,59 +38,140 @@ if {$setup >= 0 && $hold >= 0 && !$electrical} {
 }
 
 # repair on the routed database
-# Only new or resized cells move in legalization. Every net that touches
-# one of them loses its wires and is routed again from new guides.
+# The misses are found on extracted parasitics, but repair runs on
+# estimates: with the extraction loaded, every net that repair creates
+# has no parasitics at all, and a delay cell on a long SRAM input net then
+# came out with a 2.6 ns edge. The margins cover what the estimates miss.
+# Only new or resized cells move in legalization. Every net that touches a
+# new, resized, moved or removed cell loses its wires and is routed again
+# from new guides.
+proc footprint {inst} {
+  set nets {}
+  foreach pin [$inst getITerms] {
+    if {[$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} {
+      lappend nets [[$pin getNet] getName]
+    }
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+
 set before {}
 foreach inst [$block getInsts] {
-  dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
+  dict set before [$inst getName] [footprint $inst]
 }
-global_route -start_incremental
+estimate_parasitics -global_routing
 if {$electrical} {
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 30 -cap_margin 20
 }
+# Removing a buffer here stops the global router (GRT-0013), which holds
+# no net structures of its own in this session, so setup repair keeps
+# every buffer.
 if {$setup < 0} {
-  repair_timing -setup -repair_tns 100 -verbose
-  remove_buffer_chains
+  repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal -verbose
 }
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
-repair_shift_hold
+repair_shift_hold global_routing
+
+# The delay cells of hold repair have slow edges, and the SRAM inputs
+# accept 0.6 ns at the slow corner and 0.38 ns at the fast one.
+repair_design -slew_margin 30 -cap_margin 20
+
+global_route -start_incremental
+set held {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before $inst] && [lindex [dict get $before $inst] 0] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lrange [dict get $before $name] 0 1] eq [lrange [footprint $inst] 0 1]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $held {
+  $inst setPlacementStatus PLACED
 }
 
 set touched {}
+set present {}
 foreach inst [$block getInsts] {
-  if {![dict exists $before $inst] || [dict get $before $inst] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
+  set name [$inst getName]
+  dict set present $name 1
+  set now [footprint $inst]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    foreach net [lindex $now 2] {
+      dict set touched $net 1
+    }
+    if {[dict exists $before $name]} {
+      foreach net [lindex [dict get $before $name] 2] {
         dict set touched $net 1
       }
     }
   }
 }
-foreach net [dict keys $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+dict for {name was} $before {
+  if {![dict exists $present $name]} {
+    foreach net [lindex $was 2] {
+      dict set touched $net 1
+    }
   }
 }
-puts "eco: [dict size $touched] nets routed again"
+
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets routed again"
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
-detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
-repair_antennas sg13g2_antennanp -iterations 5
-detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+
+# The router can stop with DRT-1010 on the off-grid access segments of an
+# untouched net at an SRAM pin or a port when it rips that net up. The
+# nets it names lose their wires too, and the route is run again.
+proc route_eco {} {
+  set options [list -output_drc $::reports/6_eco_drc.rpt -verbose 1]
+  for {set attempt 0} {$attempt < 5} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$options} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set names {}
+    foreach {-> name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $log] {
+      dict set names $name 1
+    }
+    if {![dict size $names]} {
+      error $message
+    }
+    foreach name [dict keys $names] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: [dict size $names] nets with off-grid segments routed again"
+  }
+  error "eco: detailed route did not finish"
+}
+
+route_eco
+for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/6_eco_antennas.rpt] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp
+  route_eco
+}
 check_antennas -report_file $reports/6_eco_antennas.rpt
 global_connect
 
+set markers 0
+if {[file exists $reports/6_eco_drc.rpt]} {
+  set handle [open $reports/6_eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
 write_db $build/6_eco.odb
+if {$markers} {
+  error "eco: $markers detailed-route violations left, see $reports/6_eco_drc.rpt"
+}

@@ -10,7 +10,7 @@ proc read_extracted {odb spef scales} {
     set lef [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef]
     set text [read $lef]
     close $lef
-    foreach {-> name body} [regexp -all -inline {LAYER (\w+)\n(.*?)\nEND \1} $text] {
+    foreach {-> name body} [regexp -all -inline {LAYER (\w+?)\n(.*?)\nEND \1\n} $text] {
       if {[regexp {TYPE\s+CUT} $body] && [regexp -line {^\s*RESISTANCE\s+([\d.]+)} $body -> ohms]} {
         [$tech findLayer $name] setResistance $ohms
       }

@@ -47,12 +47,13 @@ proc repair_shift_hold {{parasitics ""}} {
 # their data inputs, while the paths they launch have slack to spare, gets
 # its clock delayed by half the difference at most, in stages of
 # sg13g2_buf_2 (about 0.1 ns each at the slow corner) ahead of its leaf
-# buffer. No register is moved past 0.45 ns after the mean arrival, since
+# buffer. No register is moved past 0.35 ns after the mean arrival, since
 # sign-off holds port registers, and in shift mode every scan register,
-# within 0.5 ns of it. Hold is repaired afterwards.
+# within 0.5 ns of it, and extraction moved leaves by up to 0.1 ns against
+# the estimate. Hold is repaired afterwards.
 proc useful_skew {} {
   set stage_delay 0.1
-  set latest 0.45
+  set latest 0.35
   lassign [::clock_arrival::measure clk_core] name pins means
   set mean [expr {[dict get $means slow] * 1e9}]
   set arrival {}

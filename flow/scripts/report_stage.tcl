@@ -8,36 +8,18 @@ set report $build/reports/${stage}_$mode.rpt
 file mkdir [file dirname $report]
 
 # parasitics
-# Routed stages are extracted with the kit's rules, and the capacitance is
-# scaled by 1.12 at the slow corner and 0.88 at the fast one, as sign-off
-# does with these nominal rules.
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 switch $::env(PARASITICS) {
   placement {
-    source $platform/setRC.tcl
+    source flow/scripts/rc.tcl
     estimate_parasitics -placement
   }
   global_route {
-    source $platform/setRC.tcl
+    source flow/scripts/rc.tcl
     estimate_parasitics -global_routing
   }
   extracted {
-    set raw $build/${stage}.spef
-    if {![file exists $raw] || [file mtime $raw] < [file mtime $build/$input_db]} {
-      define_process_corner -ext_model_index 0 X
-      extract_parasitics -ext_model_file $rules
-      write_spef $raw.tmp
-      file rename -force $raw.tmp $raw
-    }
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-      set in [open $raw]
-      set text [read $in]
-      close $in
-      set out [open $build/${stage}_$corner.spef w]
-      puts -nonewline $out [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
-      close $out
-      read_spef -corner $corner $build/${stage}_$corner.spef
-    }
+    source flow/scripts/parasitics.tcl
+    read_extracted $build/$input_db $build/$stage.spef {slow 1.12 fast 0.88}
   }
 }
 
@@ -134,6 +116,17 @@ foreach clock {clk_core tck} {
       $clock $corner [ns [tcl::mathfunc::min {*}$leads]] [ns [tcl::mathfunc::max {*}$leads]]]
   }
 }
+set slowest 0.0
+set slowest_pin ""
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set slew [expr {max([$vertex slew rise max], [$vertex slew fall max])}]
+  if {$slew > $slowest} {
+    set slowest $slew
+    set slowest_pin [get_full_name $pin]
+  }
+}
+lappend clock_lines [format "clock pins: slowest edge %s ns at the slow corner (%s)" [ns $slowest] $slowest_pin]
 foreach line $clock_lines {
   sta::report_line $line
 }

@@ -2,12 +2,17 @@ set ::clock_tree_built 1
 set step $::env(ROUTE_STEP)
 set input_db [dict get {global 5_cts.odb detailed 6_grt.odb} $step]
 source flow/scripts/open.tcl
-source $platform/setRC.tcl
+source flow/scripts/rc.tcl
 source flow/scripts/repair.tcl
 
 set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 set diode sg13g2_antennanp
+
+# Repair holds slews under 1 ns. The Liberty limits reach 2.5 ns at the
+# slow corner, where a small gate on a long wire lost up to 2 ns once
+# routed.
+set_max_transition 1.0 [current_design]
 set reports $build/reports
 file mkdir $reports
 
@@ -39,28 +44,32 @@ if {$step eq "global"} {
   }
 
   # timing repair
-  # scan_en is left out of setup repair as at the clock tree.
+  # scan_en is left out of setup repair as at the clock tree. On the routed
+  # block, long nets in crowded channels came out up to 0.3 ns slower and
+  # SRAM input edges up to 50% slower than these estimates, hence the
+  # margins.
   set_false_path -setup -from [get_ports scan_en]
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 30 -cap_margin 20
   route_changes
   estimate_parasitics -global_routing
   useful_skew
   route_changes
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
   remove_buffer_chains
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
   route_changes
   repair_shift_hold global_routing
   route_changes
 
-  # The hold buffers on the SRAM inputs come with slow edges, and the fast
-  # SRAM view limits input slew to 0.38 ns.
+  # The hold buffers on the SRAM inputs come with slow edges, and the SRAM
+  # views limit input slew to 0.6 ns at the slow corner and 0.38 ns at the
+  # fast one.
   estimate_parasitics -global_routing
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 30 -cap_margin 20
   route_changes
 
   # antennas
@@ -87,7 +96,7 @@ if {$step eq "global"} {
     -output_drc $reports/6_route_drc.rpt -output_maze $reports/6_route_maze.log -verbose 1]
   detailed_route {*}$route_options
   for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/6_route_antennas.rpt] > 0} {incr round} {
-    repair_antennas $diode -iterations 5
+    repair_antennas $diode
     detailed_route {*}$route_options
   }
   check_antennas -report_file $reports/6_route_antennas.rpt
@@ -98,7 +107,10 @@ if {$step eq "global"} {
     set markers [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
   }
-  puts "route: $markers detailed-route violations"
   report_design_area
   write_db $build/6_route.odb
+  if {$markers} {
+    error "route: $markers detailed-route violations left, see $reports/6_route_drc.rpt"
+  }
+  puts "route: no detailed-route violations"
 }

@@ -23,24 +23,9 @@ read_db $build/6_final.odb
 set design [[ord::get_db_block] getName]
 
 # parasitics
-# Extracted once with the kit's rules; the capacitance is scaled by 1.12
-# at the slow corner and 0.88 at the fast one, as sign-off does with these
-# nominal rules.
-set raw $build/6_final.spef
-if {![file exists $raw] || [file mtime $raw] < [file mtime $build/6_final.odb]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $raw.tmp
-  file rename -force $raw.tmp $raw
-}
-set spef $handoff/${design}_$corner.spef
-set in [open $raw]
-set text [read $in]
-close $in
-set out [open $spef w]
-puts -nonewline $out [string map [list "*C_UNIT 1 PF" "*C_UNIT [dict get {slow 1.12 typ 1 fast 0.88} $corner] PF"] $text]
-close $out
-read_spef $spef
+source flow/scripts/parasitics.tcl
+read_extracted $build/6_final.odb $build/6_final.spef [list {} [dict get {slow 1.12 typ 1 fast 0.88} $corner]]
+file rename -force $build/6_final_only.spef $handoff/${design}_$corner.spef
 
 # constraints
 # The views are written from a copy of the SDC without set_driving_cell,
