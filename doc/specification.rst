@@ -279,8 +279,9 @@ reaches ``clk_core`` through two-flop synchronizers as static levels.
      - normal operation
    * - scan (test mode)
      - SCAN
-     - the asynchronous resets of both domains are held off, and the clock
-       gates' test enables follow ``scan_en``
+     - the asynchronous resets of both domains are held off, the clock
+       gates' test enables follow ``scan_en``, and the macros are neither
+       read nor written, so their contents are kept
    * - BIST
      - MBIST_RUN or MBIST_STATUS
      - ``spec_in_ready`` is held low, and a run starts on Update-DR of

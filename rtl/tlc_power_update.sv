@@ -4,6 +4,7 @@ module tlc_power_update #(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
+  input  logic               test_mode,
 
   input  logic               beat_valid,
   input  logic [31:0]        beat_reference,
@@ -58,6 +59,7 @@ module tlc_power_update #(
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .rd_en      (power_rd_en),
     .rd_addr    (power_rd_addr),
     .rd_data    (p_word),

@@ -2,6 +2,7 @@ module tlc_sram_coef (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
 
   input  logic        rd_en,
   input  logic [8:0]  rd_addr,
@@ -19,11 +20,26 @@ module tlc_sram_coef (
 );
 
   logic        read_clk;
+  logic        access_ok;
+  logic        port_a_read;
+  logic        port_b_write;
+  logic        bist_a_read;
+  logic        bist_b_write;
   logic        write_clk;
   logic        capture_clk;
   logic        read_pending;
   logic [31:0] read_word;
   logic [31:0] port_b_unused;
+
+  // In scan mode the macro is neither read nor written: shifting the chains
+  // would otherwise write arbitrary words and draw every macro's access
+  // current at once. Leaving scan mode resets the core in the same instant
+  // (tlc_reset_sync), so no enable from a shifted register reaches a macro.
+  assign access_ok    = ~test_mode;
+  assign port_a_read  = rd_en & access_ok;
+  assign port_b_write = wr_en & access_ok;
+  assign bist_a_read  = bist_read & access_ok;
+  assign bist_b_write = bist_write & access_ok;
 
   // port clocks, bist clocks share them
   tlc_clock_gate u_read_gate (
@@ -42,9 +58,9 @@ module tlc_sram_coef (
 
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (read_clk),
-    .A_MEN       (rd_en),
+    .A_MEN       (port_a_read),
     .A_WEN       (1'b0),
-    .A_REN       (rd_en),
+    .A_REN       (port_a_read),
     .A_ADDR      (rd_addr),
     .A_DIN       (32'd0),
     .A_DLY       (1'b1),
@@ -52,15 +68,15 @@ module tlc_sram_coef (
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (read_clk),
     .A_BIST_EN   (bist_en),
-    .A_BIST_MEN  (bist_read),
+    .A_BIST_MEN  (bist_a_read),
     .A_BIST_WEN  (1'b0),
-    .A_BIST_REN  (bist_read),
+    .A_BIST_REN  (bist_a_read),
     .A_BIST_ADDR (bist_addr),
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   ({32{1'b1}}),
     .B_CLK       (write_clk),
-    .B_MEN       (wr_en),
-    .B_WEN       (wr_en),
+    .B_MEN       (port_b_write),
+    .B_WEN       (port_b_write),
     .B_REN       (1'b0),
     .B_ADDR      (wr_addr),
     .B_DIN       (wr_data),
@@ -69,8 +85,8 @@ module tlc_sram_coef (
     .B_BM        ({32{1'b1}}),
     .B_BIST_CLK  (write_clk),
     .B_BIST_EN   (bist_en),
-    .B_BIST_MEN  (bist_write),
-    .B_BIST_WEN  (bist_write),
+    .B_BIST_MEN  (bist_b_write),
+    .B_BIST_WEN  (bist_b_write),
     .B_BIST_REN  (1'b0),
     .B_BIST_ADDR (bist_addr),
     .B_BIST_DIN  (bist_data),

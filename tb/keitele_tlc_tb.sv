@@ -353,7 +353,12 @@ module keitele_tlc_tb;
     end
 
     // detector ready
-    if (scan_mode_bench || out_hold)
+    // In scan mode the residuals are not checked. While the macros are
+    // watched the detector takes them, so that the chirp reaches every
+    // macro.
+    if (tlc_macro_check::quiet)
+      res_out_ready <= 1;
+    else if (scan_mode_bench || out_hold)
       res_out_ready <= 0;
     else if (out_burst_left > 0) begin
       out_burst_left--;
@@ -667,6 +672,13 @@ module keitele_tlc_tb;
       end
     end
     repeat (4) @(posedge clk_core);
+  endtask
+
+  // every queued beat is offered, and the pipeline is given time to finish
+  task automatic drain_input(int timeout_cycles);
+    for (int i = 0; i < timeout_cycles && in_queue.size() > 0; i++)
+      @(posedge clk_core);
+    repeat (20) @(posedge clk_core);
   endtask
 
   task automatic wait_cycles(int cycles);
@@ -1559,11 +1571,18 @@ module keitele_tlc_tb;
     wait_idle(2000, "before SCAN");
 
     // leave scan mode by instruction
+    // The macros must see no access once the mode has passed its
+    // synchronizer, while a chirp is offered and scan_en toggles.
     tap_ir(IR_SCAN);
+    wait_cycles(4);
+    tlc_macro_check::quiet = 1;
     data_mode = DATA_RANDOM;
-    push_chirp();
+    push_config(2, 12, 0, 0);
+    repeat (12) push_chirp();
     scan_activity();
+    drain_input(4000);
     flush_input();
+    tlc_macro_check::quiet = 0;
     tap_ir(IR_BYPASS);
     data_mode = DATA_LEAKAGE;
     wait_cycles(40);
@@ -1577,9 +1596,13 @@ module keitele_tlc_tb;
 
     // leave scan mode by trst_n
     tap_ir(IR_SCAN);
+    wait_cycles(4);
+    tlc_macro_check::quiet = 1;
     push_chirp();
     scan_activity();
+    drain_input(1000);
     flush_input();
+    tlc_macro_check::quiet = 0;
     tap_reset_pin(2.0 * tck_ns);
     wait_cycles(40);
     repeat (3) push_chirp();
