@@ -6,7 +6,7 @@ SHELL := bash
 include flow/config.mk
 
 THREADS ?= 8
-BUILD := build/keitele_tlc
+BUILD ?= build/keitele_tlc
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
@@ -36,13 +36,14 @@ $(STAMPS)/$(1).hash: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,synth,design.json $(RTL) flow/config.mk $(SDC) flow/scripts/unit_synth.tcl flow/scripts/unit_cells.tcl))
+$(eval $(call stamp,synth,design.json $(RTL) flow/config.mk $(SDC) flow/scripts/synth_keep.tcl flow/scripts/unit_synth.tcl flow/scripts/unit_cells.tcl))
 $(eval $(call stamp,floorplan,$(BUILD)/1_synth.odb flow/scripts/open.tcl flow/scripts/floorplan.tcl $(SDC)))
 $(eval $(call stamp,scan,$(BUILD)/2_floorplan.odb flow/scripts/open.tcl flow/scripts/scan.tcl $(SDC)))
 $(eval $(call stamp,pdn,$(BUILD)/3_scan.odb flow/scripts/open.tcl flow/scripts/pdn.tcl $(SDC) signoff/keitele_tlc.toml))
 $(eval $(call stamp,place,$(BUILD)/3_pdn.odb flow/scripts/open.tcl flow/scripts/place.tcl $(SDC)))
 $(eval $(call stamp,reports,$(BUILD)/4_place.odb flow/scripts/open.tcl flow/scripts/report_place.tcl $(SDC)))
 $(eval $(call stamp,picture,$(BUILD)/4_place.def flow/scripts/picture.py))
+$(eval $(call stamp,stitch,$(BUILD)/4_place.odb flow/scripts/open.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_chains.py $(SDC)))
 $(eval $(call stamp,cts,$(BUILD)/4_stitch.odb flow/scripts/open.tcl flow/scripts/cts.tcl flow/scripts/repair.tcl $(SDC)))
 $(eval $(call stamp,grt,$(BUILD)/5_cts.odb flow/scripts/open.tcl flow/scripts/route.tcl flow/scripts/repair.tcl $(SDC)))
 $(eval $(call stamp,route,$(BUILD)/6_grt.odb flow/scripts/open.tcl flow/scripts/route.tcl flow/scripts/repair.tcl $(SDC)))

@@ -31,6 +31,9 @@ export CORNERS = slow fast
 # 82,172 cells and 0.97 mm2 against 44,853 cells and 0.57 mm2 here. The
 # buffers that ABC adds are removed at the floorplan.
 export LIB_FILES = $(SLOW_LIB_FILES)
+# Registers are marked keep once read, so that equal registers in different
+# units are not merged (flow/scripts/synth_keep.tcl gives the reason).
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/synth_keep.tcl
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8510
 export SKIP_REPORT_METRICS = 1
