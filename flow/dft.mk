@@ -4,14 +4,15 @@ DFT_WORK := build/dft
 HANDOFF := $(BUILD)/handoff
 SCAN_NETLIST ?= $(BUILD)/4_stitch.v
 GATE_NETLIST ?= $(BUILD)/1_2_yosys.v
+CHAINS ?= $(HANDOFF)/chains.json
+TAP_DESCRIPTION ?= $(HANDOFF)/tap.json
 MBIST_FAULT ?= u_lane1.u_coef3
 
 .PHONY: stitch tap-description chains-check scan-sim scan-exit-sim trst-shift-sim gate-sim mbist-gate-sim
 
 stitch: $(BUILD)/4_stitch.odb
 
-$(BUILD)/4_stitch.odb $(BUILD)/4_stitch.v $(HANDOFF)/chains.json &: $(BUILD)/4_place.odb \
-  flow/scripts/open.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_chains.py $(SDC)
+$(BUILD)/4_stitch.odb $(BUILD)/4_stitch.v $(HANDOFF)/chains.json &: $(STAMPS)/stitch.hash
 	mkdir -p $(LOGS)
 	( time $(OPENROAD) flow/scripts/scan_stitch.tcl ) 2>&1 | tee $(LOGS)/4_stitch.log
 
@@ -23,21 +24,21 @@ $(HANDOFF)/tap.json: scripts/write_tap_description.py doc/interface.rst rtl/tlc_
 chains-check: $(HANDOFF)/chains.json
 	python3 scripts/check_chains.py $(HANDOFF)/chains.json
 
-scan-sim: $(HANDOFF)/chains.json
-	python3 tests/scan/run_scan_sim.py --netlist $(SCAN_NETLIST) --chains $(HANDOFF)/chains.json --work $(DFT_WORK)/scan_sim
+scan-sim: $(CHAINS)
+	python3 tests/scan/run_scan_sim.py --netlist $(SCAN_NETLIST) --chains $(CHAINS) --work $(DFT_WORK)/scan_sim
 
-scan-exit-sim: $(HANDOFF)/chains.json
-	python3 tests/scan/run_scan_sim.py --test exit --netlist $(SCAN_NETLIST) --chains $(HANDOFF)/chains.json \
+scan-exit-sim: $(CHAINS)
+	python3 tests/scan/run_scan_sim.py --test exit --netlist $(SCAN_NETLIST) --chains $(CHAINS) \
 	  --work $(DFT_WORK)/scan_exit_sim
 
-trst-shift-sim: $(HANDOFF)/chains.json
-	python3 tests/scan/run_scan_sim.py --test trst --netlist $(SCAN_NETLIST) --chains $(HANDOFF)/chains.json \
+trst-shift-sim: $(CHAINS)
+	python3 tests/scan/run_scan_sim.py --test trst --netlist $(SCAN_NETLIST) --chains $(CHAINS) \
 	  --work $(DFT_WORK)/trst_shift_sim
 
 gate-sim:
 	python3 tests/gates/run_gate_sim.py reset --netlist $(GATE_NETLIST) --work $(DFT_WORK)/gate_sim
 
-mbist-gate-sim: $(HANDOFF)/tap.json
+mbist-gate-sim: $(TAP_DESCRIPTION)
 	python3 tests/gates/run_gate_sim.py mbist --netlist $(GATE_NETLIST) --work $(DFT_WORK)/gate_sim
 	python3 tests/gates/run_gate_sim.py mbist --netlist $(GATE_NETLIST) --work $(DFT_WORK)/gate_sim \
-	  --fault $(MBIST_FAULT) --tap $(HANDOFF)/tap.json
+	  --fault $(MBIST_FAULT) --tap $(TAP_DESCRIPTION)

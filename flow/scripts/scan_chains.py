@@ -293,6 +293,33 @@ def move_segments(order, position, link_cost, neighbours, first):
     return moves
 
 
+def splice_long_links(order, link_cost, points, max_hop, keep_start=False):
+    # 2-opt can leave a hop over the limit near an end of the path, where
+    # every reversal makes another. The cells on the shorter side of such a
+    # hop are taken out and put back one at a time where each adds least.
+    moved = 0
+    for _ in range(20):
+        longs = [i for i in range(len(order) - 1) if distance(points[order[i]], points[order[i + 1]]) > max_hop]
+        if not longs:
+            break
+        i = longs[0]
+        if len(order) - i - 1 <= i + 1 or keep_start:
+            piece, order[:] = order[i + 1:], order[:i + 1]
+        else:
+            piece, order[:] = order[:i + 1], order[i + 1:]
+        for node in piece:
+            best = (link_cost(order[-1], node), len(order))
+            if not keep_start:
+                best = min(best, (link_cost(node, order[0]), 0))
+            for k in range(1, len(order)):
+                added = link_cost(order[k - 1], node) + link_cost(node, order[k]) - link_cost(order[k - 1], order[k])
+                if added < best[0]:
+                    best = (added, k)
+            order.insert(best[1], node)
+        moved += 1
+    return moved
+
+
 # chain ordering
 
 def order_chains(args):
@@ -362,8 +389,11 @@ def order_chains(args):
         return [k for i in (column - 1, column, column + 1) for j in (row - 1, row, row + 1)
                 for k in grid.get((i, j), ()) if k != node and distance(rest_points[node], rest_points[k]) <= max_hop]
 
-    path = improve_path(path, lambda a, b: link_cost(rest[a], rest[b]), neighbour_lists(rest_points, 10), wide,
-                        keep_start=bool(leading))
+    rest_cost = lambda a, b: link_cost(rest[a], rest[b])
+    near = neighbour_lists(rest_points, 10)
+    path = improve_path(path, rest_cost, near, wide, keep_start=bool(leading))
+    if splice_long_links(path, rest_cost, rest_points, max_hop, keep_start=bool(leading)):
+        path = improve_path(path, rest_cost, near, wide, keep_start=bool(leading))
     path = [rest[i] for i in path]
 
     size = [len(units[u]) for u in path]

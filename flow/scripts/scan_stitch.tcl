@@ -357,6 +357,15 @@ proc new_cell {master name near {other ""}} {
   return $inst
 }
 
+# lower left corner of a port's first pin shape, where its buffer goes
+proc port_location {bterm} {
+  foreach pin [$bterm getBPins] {
+    set box [lindex [$pin getBoxes] 0]
+    return [list [$box xMin] [$box yMin]]
+  }
+  error "scan_stitch: port [$bterm getName] has no pin shape"
+}
+
 proc output_net {inst pin} {
   global block
   set iterm [$inst findITerm $pin]
@@ -398,6 +407,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous_net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $bterm connect $previous_net
   }
+  # each scan_in gets a buffer at its pin, as the flow gives every input
+  # port, so that no scan cell hangs on the port itself
+  set port_buffer [new_cell $buffer_master "scan_in_buffer_$chain" [$block findInst [lindex $chain_members($chain) 0]]]
+  lassign [port_location $bterm] x y
+  $port_buffer setLocation $x $y
+  [$port_buffer findITerm A] connect $previous_net
+  set previous_net [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+  [$port_buffer findITerm X] connect $previous_net
   set previous ""
   foreach name $chain_members($chain) {
     set inst [$block findInst $name]
