@@ -43,6 +43,20 @@ foreach gate $macro_gates {
 }
 puts "cts: [llength $macro_gates] macro clock gates held out of the register tree"
 
+# The placer pulls a macro clock gate towards its enable logic, up to 185 um
+# from the macro's clock pins in run r04, where the gate's weak output then
+# gave 160 to 190 ps edges at the typical corner. Each gate is moved to its
+# macro's clock pin, where the legalizer finds it a site.
+foreach gate $macro_gates {
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      lassign [$load getAvgXY] found x y
+      $gate setLocation $x $y
+      break
+    }
+  }
+}
+
 # halves
 # The centre of the die is covered by macro rows N2 and S2, where the
 # builder put the root of a single tree and the legalizer then moved its
@@ -157,9 +171,67 @@ foreach net [$block getNets] {
 }
 puts "cts: $split buffers split clock nets of more than 8 loads"
 
+
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# leaf placement
+# The builder hangs registers on the nearest branch of its tree, up to
+# 550 um away in run r04, where the output FIFO's gated leaves gave 186 ps
+# edges at the typical corner against 150. A leaf buffer whose registers see
+# more than 0.11 ns at the slow corner in the placement estimate (which gave
+# 0.15 ns there) is moved to their centre, with the
+# builder's dummy loads.
+proc leaf_relocation {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+      continue
+    }
+    set buffer [$driver getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set sinks {}
+    set dummies {}
+    set slew 0.0
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set load [$pin getInst]
+      if {[string match clkload* [$load getName]]} {
+        lappend dummies $load
+      } elseif {[[$load getMaster] isBlock] || [$load findITerm Q] eq "NULL"} {
+        set sinks {}
+        break
+      } else {
+        lappend sinks $load
+        set name [$load getName]/[[$pin getMTerm] getName]
+        set slew [expr {max($slew, [get_property [get_pins $name] slew_max])}]
+      }
+    }
+    if {![llength $sinks] || $slew <= 0.11} {
+      continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $sinks {lindex [$load getLocation] 0}]] / double([llength $sinks]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $sinks {lindex [$load getLocation] 1}]] / double([llength $sinks]))}]
+    foreach inst [concat $buffer $dummies] {
+      $inst setLocation $x $y
+    }
+    incr moved
+  }
+  puts "cts: $moved leaf buffers moved to their registers"
+  return $moved
+}
+
+if {[leaf_relocation]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # clock arrivals at the slow corner, in ns
 proc register_mean {clock} {
