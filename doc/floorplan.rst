@@ -63,6 +63,13 @@ from the measured cell area at RTL freeze.
      - full height
      - output FIFO, output register, credit return
 
+The power macros stand on the core's west edge, lane 0's with its top at
+row N1's lower edge and lane 1's with its bottom at row S1's upper edge.
+The 60 um between each power macro and its coefficient row is the way from
+the corner pocket beside the row into the lane's channel. With the power
+macros centred in the column that gap was 30 um, and global routing
+overflowed there in run r05.
+
 Macros in a row stand 20 um apart, so a row of three is 3 x 685.49 + 2 x 20
 = 2,096.5 um long. The channels are 429 um tall, which leaves room for the
 lane's cells and for the capture flops within a few tens of microns of each

@@ -85,8 +85,11 @@ foreach {lane macros y orientation} $rows {
 
 # power macros
 # Both stand in the west column at their lane's channel height, lane 0
-# under row N1 facing down and lane 1 over row S1 facing up.
-set power_x [expr {$x0 + ($west_column - $power_width) / 2}]
+# under row N1 facing down and lane 1 over row S1 facing up. They sit on
+# the core's west edge: centred, they left a 30 um gap to rows N1 and S1,
+# the only way from the corner pockets into the channels, and global
+# routing overflowed there (run r05).
+set power_x $x0
 set channel_a_top $row_n1
 set channel_b_bottom [expr {$row_s1 + $coef_height}]
 place_macro -macro_name [[find_macro u_power0.u_ram.u_macro] getName] \
@@ -110,6 +113,13 @@ foreach inst [$block getInsts] {
 }
 create_blockage -region [list $x0 [expr {$row_s2 + $coef_height}] \
   [expr {$x0 + $core_width}] $row_n2]
+
+# The pocket beside row N1, north of lane 0's power macro, reaches lane 0's
+# channel only past the macro's east end. Cells that the placer spread
+# there stood more than 150 um from every other scan cell (run r05), so it
+# takes none. Its counterpart in the south-west holds the TAP and the
+# MBIST controller beside their pins.
+create_blockage -region [list $x0 $channel_a_top [expr {$x0 + $west_column}] [expr {$y0 + $core_height}]]
 check_macros
 
 # rows
@@ -120,7 +130,8 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # pins
 # Lane 0 enters on the north half of the west edge and lane 1 on the south
-# half, and the residuals leave on the east edge in the same order. The
+# half, between the power macros and the centre, and the residuals leave
+# on the east edge in the same order. The
 # TAP and scan pins sit on the south edge under the west and east columns,
 # since row S1 covers the rest of it.
 set centre_y [expr {$die_height / 2}]
@@ -133,11 +144,11 @@ proc bus_bits {name first last} {
   return $ports
 }
 
-set_io_pin_constraint -group -order -region left:[expr {$centre_y + $band}]-[expr {$die_height - 20}] \
+set_io_pin_constraint -group -order -region left:[expr {$centre_y + $band}]-[expr {$channel_a_top - $power_height - 10}] \
   -pin_names [bus_bits spec_in_data 0 63]
 set_io_pin_constraint -group -order -region left:[expr {$centre_y - $band}]-[expr {$centre_y + $band}] \
   -pin_names {spec_in_valid spec_in_first spec_in_config spec_in_ready clk_core rst_core_n}
-set_io_pin_constraint -group -order -region left:20-[expr {$centre_y - $band}] \
+set_io_pin_constraint -group -order -region left:[expr {$channel_b_bottom + $power_height + 10}]-[expr {$centre_y - $band}] \
   -pin_names [bus_bits spec_in_data 64 127]
 
 set_io_pin_constraint -group -order -region right:[expr {$centre_y + $band}]-[expr {$die_height - 20}] \
