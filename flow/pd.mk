@@ -6,7 +6,7 @@ PD_MODES := func shift
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := shift capture bist jtag
 
-.PHONY: views pd-reports layout-picture
+.PHONY: views pd-reports layout-picture hold-share utilization ir-shift
 
 # timing after each stage, slow and fast corners
 pd-reports: $(foreach stage,5_cts 6_grt 6_route 6_final,$(foreach mode,$(PD_MODES),$(REPORTS)/$(stage)_$(mode).rpt))
@@ -34,3 +34,23 @@ $(HANDOFF)/keitele_tlc.lef: $(BUILD)/6_final.odb flow/scripts/views.tcl $(SDC)
 	  ( time VIEW_CORNER=slow SIGNOFF_MODE=$$mode $(OPENROAD) flow/scripts/views.tcl ) 2>&1 \
 	    | tee $(LOGS)/views_slow_$$mode.log; \
 	done
+
+# own checks on the routed block
+# The database is only read, never built from here, so a missing one
+# fails the check.
+FINAL_DB ?= $(BUILD)/6_final.odb
+IR_CONFIG ?= signoff/keitele_tlc.toml
+CHECK_OUT ?= build/pd_checks
+
+hold-share:
+	mkdir -p $(CHECK_OUT)
+	( time FINAL_DB=$(FINAL_DB) $(OPENROAD) scripts/check_hold_share.tcl ) 2>&1 | tee $(CHECK_OUT)/hold_share.log
+
+utilization:
+	mkdir -p $(CHECK_OUT)
+	( time FINAL_DB=$(FINAL_DB) $(OPENROAD) scripts/check_utilization.tcl ) 2>&1 | tee $(CHECK_OUT)/utilization.log
+
+ir-shift:
+	mkdir -p $(CHECK_OUT)
+	( time FINAL_DB=$(FINAL_DB) IR_CONFIG=$(IR_CONFIG) CHECK_OUT=$(CHECK_OUT) $(OPENROAD) scripts/check_ir_shift.tcl ) 2>&1 \
+	  | tee $(CHECK_OUT)/ir_shift.log
