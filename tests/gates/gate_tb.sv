@@ -49,23 +49,38 @@ module gate_tb;
   end
 
   int errors = 0;
+  int reported = 0;
+  int edges_checked = 0;
   bit checking = 0;
   string test_name;
 
   task automatic fail(string text);
     errors++;
-    $display("gate_sim: FAIL at %0t ps: %s", $time, text);
+    if (reported < 10)
+      $display("gate_sim: FAIL at %0t ps: %s", $time, text);
+    reported++;
   endtask
 
-  // control outputs must be known from the moment the resets have acted
-  wire [19:0] controls = {spec_in_ready, res_out_valid, res_out_first, tdo, scan_out};
+  // control outputs must be known from the moment the resets have acted;
+  // scan_out carries the last cell of each chain, a data register for most
+  // chains, so it is not a control output
+  wire [3:0] controls = {spec_in_ready, res_out_valid, res_out_first, tdo};
 
   always @(negedge clk_core)
     if (checking) begin
+      edges_checked++;
       if ($isunknown(controls))
-        fail($sformatf("unknown control output: spec_in_ready %b res_out_valid %b res_out_first %b tdo %b scan_out %b",
-                       spec_in_ready, res_out_valid, res_out_first, tdo, scan_out));
+        fail($sformatf("unknown control output: spec_in_ready %b res_out_valid %b res_out_first %b tdo %b",
+                       spec_in_ready, res_out_valid, res_out_first, tdo));
     end
+
+  function automatic int unknown_bits(logic [63:0] value);
+    int count = 0;
+    for (int i = 0; i < 64; i++)
+      if ($isunknown(value[i]))
+        count++;
+    return count;
+  endfunction
 
   task automatic tap_step(input logic select, input logic data_in, output logic data_out);
     @(negedge tck);
@@ -105,6 +120,7 @@ module gate_tb;
     logic [31:0] status;
     logic [13:0] expected;
     real started;
+    int reads;
     if (!$value$plusargs("expect_fail=%h", expected))
       expected = 0;
     tap_ir(IR_MBIST_RUN);
@@ -112,15 +128,20 @@ module gate_tb;
     started = $realtime;
     tap_ir(IR_MBIST_STATUS);
     status = 0;
+    reads = 0;
     while (!status[0]) begin
       repeat (100) tap_step(0, 0, status[31]);
       tap_dr(16, status);
+      reads++;
+      if (!status[0] && status[15:1] !== '0)
+        fail($sformatf("status %h read while done is 0", status[15:0]));
       if ($realtime - started > 1_000_000.0) begin
         fail("MBIST done not seen within 1 ms");
         return;
       end
     end
-    $display("gate_sim: MBIST done after %0.1f us, status %h", ($realtime - started) / 1000.0, status[15:0]);
+    $display("gate_sim: MBIST done after %0.1f us and %0d status reads, status %h, fail bits %b, expected %b",
+             ($realtime - started) / 1000.0, reads, status[15:0], status[14:1], expected);
     if (status[14:1] !== expected)
       fail($sformatf("MBIST fail bits %b, expected %b", status[14:1], expected));
   endtask
@@ -139,6 +160,8 @@ module gate_tb;
     @(negedge clk_core);
     rst_core_n = 1;
     repeat (200) @(posedge clk_core);
+    $display("gate_sim: after reset, data outputs not checked: scan_out %b, %0d of 64 res_out_data bits unknown",
+             scan_out, unknown_bits(res_out_data));
 
     if (test_name == "mbist") begin
       repeat (5) tap_step(1, 0, out);
@@ -148,7 +171,8 @@ module gate_tb;
       fail($sformatf("unknown test %s", test_name));
     end
 
-    $display("gate_sim: %s: %0d errors", test_name, errors);
+    $display("gate_sim: %s: control outputs checked at %0d clk_core edges from the second edge in reset, %0d errors",
+             test_name, edges_checked, errors);
     if (errors != 0)
       $fatal(1, "gate_sim: FAIL");
     $display("gate_sim: PASS");

@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import re
 import subprocess
 import sys
 import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
-sys.path.insert(0, str(ROOT / "tests/scan"))
-from run_scan_sim import cell_models  # noqa: E402
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(ROOT / "tests/models"))
+from cell_models import annotation_errors, cell_sources  # noqa: E402
 
 
 def expected_fails(tap_description, fault):
@@ -23,13 +25,14 @@ def expected_fails(tap_description, fault):
     return 1 << (bits[0] - 1)
 
 
-def build(simulator, sources, work, top):
+def build(simulator, sources, tops, work, top):
     if simulator == "verilator":
         command = ["verilator", "--binary", "--timing", "-j", "4", "--top-module", top, "-Wno-fatal", "-Wno-lint",
                    "-Wno-style", "-Wno-MULTIDRIVEN", "--Mdir", str(work / "obj"), *map(str, sources)]
         binary = [str(work / f"obj/V{top}")]
     else:
-        command = ["iverilog", "-g2012", "-o", str(work / f"{top}.vvp"), "-s", top, *map(str, sources)]
+        command = ["iverilog", "-g2012", "-gspecify", "-o", str(work / f"{top}.vvp"), "-s", top,
+                   *[f"-s{extra}" for extra in tops], *map(str, sources)]
         binary = ["vvp", "-n", str(work / f"{top}.vvp")]
     result = subprocess.run(command, capture_output=True, text=True)
     (work / "build.log").write_text(result.stdout + result.stderr)
@@ -56,10 +59,10 @@ def main():
         plusargs = [f"+test={args.test}", "+period_ns=8.51"]
         if args.fault:
             plusargs += [f"+mbist_fault={args.fault}", f"+expect_fail={expected_fails(args.tap, args.fault):x}"]
-        sources = [ROOT / "tests/gates/gate_tb.sv", Path(args.netlist).resolve(), *cell_models(work.parent),
-                   *sorted((ROOT / "tb/models").glob("*.sv"))]
+        netlist = Path(args.netlist).resolve()
+        models, tops = cell_sources(simulator, netlist, "gate_tb.dut", work)
         started = time.time()
-        binary = build(simulator, sources, work, "gate_tb")
+        binary = build(simulator, [ROOT / "tests/gates/gate_tb.sv", netlist, *models], tops, work, "gate_tb")
         built = time.time()
         run = subprocess.run(binary + plusargs, capture_output=True, text=True, timeout=3600)
         finished = time.time()
@@ -69,13 +72,25 @@ def main():
     name = args.test + (f"_fault_{args.fault}" if args.fault else "")
     log = work / f"{name}.log"
     log.write_text(run.stdout + run.stderr)
+    output = run.stdout + run.stderr
+    # $error lines of the macro models, from either simulator
+    model_errors = [line for line in output.splitlines()
+                    if re.match(r"(\[\d+\] )?%Error|ERROR:", line) and "gate_tb.sv" not in line]
+    sdf_errors = annotation_errors(output)
     for line in run.stdout.splitlines():
-        if line.startswith("gate_sim:") or "reads stuck" in line:
+        if (line.startswith("gate_sim:") and line != "gate_sim: PASS") or "reads stuck" in line:
             print(line)
+    for line in (model_errors + sdf_errors)[:10]:
+        print(f"gate_sim: {line}")
+    print(f"gate_sim: {len(model_errors)} macro model errors")
+    if run.returncode != 0:
+        last = [line for line in output.splitlines() if line[:1].strip()][-1:] or ["no output"]
+        print(f"gate_sim: simulator exit code {run.returncode}: {last[0]}")
     print(f"gate_sim: {name} on {simulator}, build {built - started:.0f} s, run {finished - built:.0f} s, log {log}")
-    if run.returncode != 0 or "gate_sim: PASS" not in run.stdout:
+    if run.returncode != 0 or "gate_sim: PASS" not in run.stdout or model_errors or sdf_errors:
         print("gate_sim: FAIL")
         return 1
+    print("gate_sim: PASS")
     return 0
 
 

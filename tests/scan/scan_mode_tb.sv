@@ -69,6 +69,7 @@ module scan_mode_tb;
   );
 
   `include "scan_cells.svh"
+  `include "scan_macro_watch.svh"
 
   string test_name;
   string prefix;
@@ -144,6 +145,7 @@ module scan_mode_tb;
 
     // tms stays low, so the TAP holds Run-Test/Idle while the mode reaches clk_core
     repeat (4) tap_step(0, 0, out);
+    watch_macros(prefix);
     @(posedge clk_core);
     #2;
     scan_en = 1;
@@ -183,6 +185,8 @@ module scan_mode_tb;
                     request_cell, done_copy_cell, low_cells));
 
     use_functional_clocks();
+    release_macros(prefix);
+    check(macro_unknown == 0, $sformatf("macro enables known at %0d clock edges in scan mode", macro_edges));
     tap_ir(IR_BYPASS, captured);
     check(captured === 4'b0101, $sformatf("BYPASS loaded, instruction register captured %b", captured));
 
@@ -263,6 +267,8 @@ module scan_mode_tb;
     // because the core reset from leaving scan mode ends at the second
     // clk_core edge after trst_n falls and a later shift edge reloads the core
     @(negedge tck);
+    release_macros(prefix);
+    check(macro_unknown == 0, $sformatf("macro enables known at %0d clock edges in scan mode", macro_edges));
     trst_n = 0;
     reset_watch = 1;
     for (int t = 0; t < 2; t++) begin

@@ -5,6 +5,7 @@ module scan_shift_tb;
 
   localparam real PERIOD_NS = 20.0;
   localparam int EXTRA_CYCLES = 256;
+  localparam int CELL_CHECKS = 32;
   localparam logic [3:0] IR_SCAN = 4'b0010;
 
   logic         clk_core = 0;
@@ -76,6 +77,25 @@ module scan_shift_tb;
   int compared [CHAINS];
   int mismatches [CHAINS];
   int unknown [CHAINS];
+  int cells_checked [CHAINS];
+  int cells_wrong [CHAINS];
+  int cells_reported = 0;
+
+  // every listed cell must hold the bit that entered its chain depth cycles ago
+  task automatic check_cell(input int chain, input int position, input int depth, input logic value,
+                            input string name, input int t);
+    cells_checked[chain]++;
+    if (value !== sent[t - depth][chain]) begin
+      cells_wrong[chain]++;
+      if (cells_reported < 10)
+        $display("scan_shift: chain %0d position %0d (%s) holds %b after shift cycle %0d, expected %b",
+                 chain, position, name, value, t, sent[t - depth][chain]);
+      cells_reported++;
+    end
+  endtask
+
+  `include "scan_cells_shift.svh"
+  `include "scan_macro_watch.svh"
 
   initial begin
     logic out;
@@ -102,8 +122,16 @@ module scan_shift_tb;
     if (captured !== 4'b0101)
       $fatal(1, "scan_shift: instruction register captured %b, not 0101", captured);
 
+    $display("scan_shift: SCAN %b loaded through the TAP, instruction register captured %b", IR_SCAN, captured);
+
     // tms stays low, so the TAP holds Run-Test/Idle while the mode reaches clk_core
     repeat (4) tap_step(0, 0, out);
+    watch_macros("scan_shift");
+
+    // rst_core_n is held low through the shift, so the chains shift only if
+    // scan mode holds the resets off
+    rst_core_n = 0;
+    $display("scan_shift: rst_core_n low from here to the end of the shift");
     @(posedge clk_core);
     #2;
     scan_en = 1;
@@ -113,11 +141,14 @@ module scan_shift_tb;
       compared[c] = 0;
       mismatches[c] = 0;
       unknown[c] = 0;
+      cells_checked[c] = 0;
+      cells_wrong[c] = 0;
     end
 
-    // shift: drive after each rising edge, compare what left the chain
+    // shift: drive after each rising edge, compare what left the chain, and
+    // in the last cycles look at every cell once the clocks are low
+    observed = scan_out;
     for (int t = 0; t < CYCLES; t++) begin
-      observed = scan_out;
       for (int c = 0; c < CHAINS; c++) begin
         if (t >= flush_cycles(c)) begin
           compared[c]++;
@@ -132,16 +163,30 @@ module scan_shift_tb;
       scan_in = sent[t];
       @(posedge clk_core);
       #2;
+      observed = scan_out;
+      if (t >= CYCLES - CELL_CHECKS) begin
+        @(negedge clk_core);
+        #2;
+        check_cells(t);
+      end
     end
+    release_macros("scan_shift");
 
     failed = 0;
     for (int c = 0; c < CHAINS; c++) begin
-      $display("scan_shift: chain %0d, %0d flops, flush %0d cycles, %0d bits compared, %0d wrong, %0d unknown",
-               c, chain_length(c), flush_cycles(c), compared[c], mismatches[c], unknown[c]);
-      if (mismatches[c] != 0 || unknown[c] != 0 || compared[c] < EXTRA_CYCLES)
+      $write("scan_shift: chain %0d, %0d flops, %0d lockup latches, flush %0d cycles, ", c, chain_length(c),
+             chain_cells(c) - chain_length(c), flush_cycles(c));
+      $display("%0d bits compared, %0d wrong, %0d unknown, %0d cell states checked, %0d wrong", compared[c],
+               mismatches[c], unknown[c], cells_checked[c], cells_wrong[c]);
+      if (mismatches[c] != 0 || unknown[c] != 0 || compared[c] < EXTRA_CYCLES || cells_wrong[c] != 0
+          || cells_checked[c] != CELL_CHECKS * chain_cells(c))
         failed++;
     end
     $display("scan_shift: %0d passed, %0d failed", CHAINS - failed, failed);
+    if (macro_unknown != 0) begin
+      $display("scan_shift: macro enable unknown at %0d clock edges in scan mode", macro_unknown);
+      failed++;
+    end
     if (failed != 0)
       $fatal(1, "scan_shift: FAIL");
     $display("scan_shift: PASS");
