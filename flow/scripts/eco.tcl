@@ -69,7 +69,10 @@ if {$electrical} {
 if {$setup < 0} {
   repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal -verbose
 }
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
+# The hold margin is wider than at the earlier stages: in run r04 two SRAM
+# data inputs that these estimates gave 0.05 ns of hold slack missed by
+# 4 ps on the extracted parasitics.
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10 -verbose
 repair_shift_hold global_routing
 
 # The delay cells of hold repair have slow edges, and the SRAM inputs
@@ -128,8 +131,33 @@ puts "eco: $rerouted nets routed again"
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
 # The router can stop with DRT-1010 on the off-grid access segments of an
-# untouched net at an SRAM pin or a port when it rips that net up. The
-# nets it names lose their wires too, and the route is run again.
+# untouched net at an SRAM pin or a port when it rips that net up. In runs
+# r05 and r06 every round named new nets at the SRAM pins and then at the
+# ports, so after the first such stop every net on a macro pin or a port
+# loses its wires. The nets it names lose theirs too, and the route is run
+# again.
+proc edge_nets {} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set names [$net getName] 1
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set names [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
 proc route_eco {} {
   set options [list -output_drc $::reports/6_eco_drc.rpt -verbose 1]
   for {set attempt 0} {$attempt < 5} {incr attempt} {
@@ -145,6 +173,11 @@ proc route_eco {} {
     }
     if {![dict size $names]} {
       error $message
+    }
+    if {$attempt == 0} {
+      foreach name [edge_nets] {
+        dict set names $name 1
+      }
     }
     foreach name [dict keys $names] {
       set net [[ord::get_db_block] findNet $name]
