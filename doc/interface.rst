@@ -230,7 +230,9 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. The block
 has no pads and so no boundary-scan register. Instructions other than
 those below select BYPASS. The instruction register captures ``0101``.
 ``tdo`` changes on the falling edge of ``tck`` and is low when not
-shifting. ``trst_n`` takes ``tdo`` low at once, without a ``tck`` edge.
+shifting, except in scan mode, where its flop is a scan cell and follows
+its chain while ``scan_en`` is high. ``trst_n`` takes ``tdo`` low at once,
+without a ``tck`` edge.
 
 .. list-table::
    :header-rows: 1

@@ -412,9 +412,10 @@ module keitele_tlc_tb;
     end
   end
 
-  // tdo is low outside the shift states and changes only on a falling tck edge
+  // tdo is low outside the shift states and changes only on a falling tck
+  // edge. In scan mode its flop is a scan cell and follows its chain.
   always @(posedge tck) begin
-    if (tap_armed && trst_n && tap_state != SHIFT_DR && tap_state != SHIFT_IR && tdo !== 1'b0)
+    if (tap_armed && trst_n && !scan_mode_bench && tap_state != SHIFT_DR && tap_state != SHIFT_IR && tdo !== 1'b0)
       fail($sformatf("tdo high in tap state %s", tap_state.name()));
   end
 
