@@ -141,11 +141,12 @@ $(BUILD)/6_final.png: $(STAMPS)/routed_picture.hash
 
 # sign-off: every stage to GDS, the command, then the project's own checks
 # on the final netlist
-signoff: all final $(BUILD)/6_final.png views
-	signoff run signoff/keitele_tlc.toml -j $(THREADS)
+signoff: all final $(BUILD)/6_final.png views pd-reports
+	signoff run signoff/keitele_tlc.toml -D layout=$(BUILD) -j $(THREADS)
 	$(MAKE) --no-print-directory chains-check tap-description
 	$(MAKE) --no-print-directory scan-sim scan-exit-sim trst-shift-sim SCAN_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) --no-print-directory gate-sim mbist-gate-sim GATE_NETLIST=$(BUILD)/6_final.v
+	$(MAKE) --no-print-directory hold-share utilization ir-shift
 
 clean:
 	rm -rf $(BUILD) build/signoff_bench

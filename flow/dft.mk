@@ -24,14 +24,14 @@ $(HANDOFF)/tap.json: scripts/write_tap_description.py doc/interface.rst rtl/tlc_
 chains-check: $(HANDOFF)/chains.json
 	python3 scripts/check_chains.py $(HANDOFF)/chains.json
 
-scan-sim: $(CHAINS)
+scan-sim:
 	python3 tests/scan/run_scan_sim.py --netlist $(SCAN_NETLIST) --chains $(CHAINS) --work $(DFT_WORK)/scan_sim
 
-scan-exit-sim: $(CHAINS)
+scan-exit-sim:
 	python3 tests/scan/run_scan_sim.py --test exit --netlist $(SCAN_NETLIST) --chains $(CHAINS) \
 	  --work $(DFT_WORK)/scan_exit_sim
 
-trst-shift-sim: $(CHAINS)
+trst-shift-sim:
 	python3 tests/scan/run_scan_sim.py --test trst --netlist $(SCAN_NETLIST) --chains $(CHAINS) \
 	  --work $(DFT_WORK)/trst_shift_sim
 
