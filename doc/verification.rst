@@ -15,8 +15,11 @@ The bench has its own models of the two macros, with the kit's port names
 and behaviour from the kit's datasheets. They start with random contents,
 flag a port A and port B access to one word in one cycle, flag a write
 that does not follow a read of the same word by the pipeline's distance,
-flag an operation around a ``BIST_EN`` change, and inject a stuck bit in
-the instance whose path contains the text given by ``+mbist_fault``.
+flag an operation around a ``BIST_EN`` change, flag any access while the
+bench marks the block as in scan mode, and inject a stuck bit in the
+instance whose path contains the text given by ``+mbist_fault``. Both
+macro models are wrappers of one parameterized model
+(``tb/models/tlc_sram_2p_model.sv``).
 
 Runs
 ----
@@ -61,7 +64,9 @@ Runs
      - one macro fault, only its status bit set, ``rst_core_n`` before a
        status read
    * - ``scan``
-     - SCAN through the TAP, exit by BYPASS and by ``trst_n``, traffic after
+     - SCAN through the TAP, then a configuration of 12 angles and 12
+       chirps with random ``scan_en`` while no macro may be accessed, exit
+       by BYPASS and by ``trst_n``, traffic after
    * - ``first_chirps``
      - residual power after reset and after a restart against bypass
        (design review R3), second chirp at angle count 1 (R12)
@@ -78,8 +83,9 @@ bits read zero while done is zero.
 Results
 -------
 
-The figures below come from ``signoff run --only
-lock,design,bench,coverage,mutants`` on commit 70d6c39.
+The figures below come from the full sign-off run of run r06 on commit
+57fe6ef, whose gatesim check also passed every run on the synthesized and
+the final netlist, from three random starts and from all ones.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +93,7 @@ lock,design,bench,coverage,mutants`` on commit 70d6c39.
    * - figure
      - result
    * - runs passing
-     - 12 of 12, about 3 s of simulation together
+     - 12 of 12, about 2 s of simulation together
    * - ``chirp_cycles``
      - 256
    * - ``latency_cycles``
@@ -128,11 +134,39 @@ Three mutants survive, and no sequence at the ports shows them.
 Gate-level and scan checks
 --------------------------
 
-The project's own scripts run on netlists: a scan shift through all 16
-chains with scan mode entered through the TAP (``make scan-sim``), a
-four-state simulation in Icarus in which no control output is unknown
-after reset (``make gate-sim``), and MBIST through the TAP, passing and
-then failing with the right macro flagged (``make mbist-gate-sim``).
+The project's own scripts run on the final netlist of run r06, which also
+holds fill, antenna, tie, clock-tree and hold cells. The Icarus runs use
+the kit's cell models, each flop with a 0.1 ns clock-to-output delay, and
+the Verilator runs take the cells from Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - result on r06
+   * - scan shift through every chain, SCAN loaded through the TAP,
+       ``rst_core_n`` low throughout, every listed cell checked in place
+     - ``make scan-sim``
+     - 16 of 16 chains, 0 wrong or unknown bits at ``scan_out``, 131,520
+       cell states right, no macro access in 14,364 macro clock edges
+   * - scan mode left by BYPASS after the chains held ones
+     - ``make scan-exit-sim``
+     - done reads 0 after 200.6 us in BIST mode, no macro access
+   * - ``trst_n`` in mid-shift, then a chirp
+     - ``make trst-shift-sim``
+     - 256 residual beats for 256, none wrong
+   * - four-state run (Icarus): no control output unknown after reset
+     - ``make gate-sim``
+     - 211 ``clk_core`` edges checked, no unknown
+   * - MBIST through the TAP, clean and with a fault in
+       ``u_lane1.u_coef3``
+     - ``make mbist-gate-sim``
+     - fail bits 0, then only bit 10
+
+The scan-mode runs mark scan mode for the macro models from four
+``clk_core`` cycles after SCAN is loaded until just before it is left, and
+fail on any macro access or unknown enable in that window.
 
 Known gaps
 ----------
@@ -140,7 +174,11 @@ Known gaps
 * The hold-off of ``rst_core_n`` in scan mode is seen only in the
   gate-level scan simulations, because the RTL has no chains.
 * X checks cannot fail in Verilator's two-state simulation. The four-state
-  check runs in Icarus on the synthesized netlist.
+  check and the shift run use Icarus. The scan-exit and ``trst_n`` runs
+  stay in Verilator, since Icarus does not take the testbench's unpacked
+  array parameters, so an unknown macro enable is not seen there.
+* ``scan_out`` is left out of the four-state check: each bit is a chain's
+  last cell, mostly a data register without reset.
 * ``LANES`` = 1 is specified but not built, so it is not simulated.
 * The MBIST wait before ``BIST_EN`` matters only when ``tck`` is close to
   the ``clk_core`` period, so one run uses 20 ns for both clocks.
@@ -189,20 +227,39 @@ outside the repository, and failed as shown.
        stage; 15 chains; the r01 placement's hops
      - ``check_chains: FAIL`` with the fault named
    * - scan shift simulation
-     - one scan input moved to skip a cell
-     - ``15 passed, 1 failed``
+     - two cells of chain 5 swapped in the chain description (run r04)
+     - ``chain 5 position 100 ... holds 1 ... expected 0``, ``15 passed, 1
+       failed``
    * - scan exit simulation
-     - handshake reset of the start request tied inactive
-     - ``done reads 1 after 200.6 us``
+     - the core reset synchronizer's clear tied high (run r04 netlist)
+     - ``spec_in_ready did not fall and rise after the exit``, ``3 passed,
+       2 failed``
    * - trst_n in mid-shift
-     - the core reset bypass kept on
-     - 258 residual beats for 256, all wrong
+     - the same netlist
+     - 258 residual beats for 256, 256 of them wrong
    * - four-state simulation
-     - reset removed from the FIFO indexes and ``res_out_valid``
-     - 211 errors
+     - the same netlist
+     - ``unknown control output: spec_in_ready x res_out_valid x``, 211
+       errors
    * - gate-level MBIST
-     - TAP description with two status bits swapped
-     - ``fail bits ...1000000000, expected ...0100000000``
+     - TAP description with status bits 10 and 11 swapped
+     - ``MBIST fail bits 00001000000000, expected 00010000000000``
+   * - scan-mode macro check (shift, exit and ``trst_n`` runs)
+     - run r04's netlist, which lacks the enable gating
+     - 13,194 macro-model errors in the shift run, first ``port A enabled
+       in scan mode``
+   * - hold-buffer share
+     - 4,500 delay cells named as hold buffers added
+     - ``hold share: FAIL 10.25% of cell area, limit 10%``
+   * - utilization and aspect ratio
+     - 2,000 cells added; die and core 600 um taller
+     - ``FAIL utilization 53.16% outside 47.0 to 53.0%``, ``FAIL aspect
+       ratio 1.195:1``
+   * - IR drop at scan-shift activity
+     - all five VDD taps on one strap; a tap off its strap; run r04's
+       netlist
+     - ``FAIL VDD worst drop 23.35 mV, 2.16%``; ``not on a TopMetal1
+       strap``; ``56 macro enables not held low in shift mode``
    * - TAP description writer
      - MBIST_RUN opcode changed in a copy of the interface document
      - ``opcode 0110 in the interface document, 0100 in the package``

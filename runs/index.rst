@@ -8,6 +8,8 @@ corners. Before the clock tree the clocks are ideal, so hold is not given.
 The routed run's figures come from the sign-off run on the extracted
 layout. Area is the standard-cell area without fill.
 A record of each run is in the file named in the first column.
+``runs/signoff.csv`` holds the main figures of run r06 and is written by
+``signoff run --record``, which later runs are compared with.
 
 .. list-table::
    :header-rows: 1
@@ -48,3 +50,30 @@ A record of each run is in the file named in the first column.
      - 0
      - 0
      - 677,785
+   * - ``r04_eco_stage_scripts``
+     - 9603ff2
+     - GDS, timing checks of sign-off only
+     - -0.040
+     - -0.07
+     - -0.004
+     - 0
+     - not run
+     - 676,009
+   * - ``r05_kept_registers``
+     - 87e40ec
+     - global route, stopped on overflow
+     - not routed
+     - not routed
+     - not routed
+     - 22
+     - not routed
+     - not routed
+   * - ``r06_full_pass``
+     - abce7af
+     - GDS, full sign-off run
+     - -0.395
+     - -2.02
+     - -0.031
+     - 0
+     - 0
+     - 711,395
