@@ -174,15 +174,6 @@ module keitele_tlc_tb;
     $display("%0.3f ns %s", $realtime, text);
   endfunction
 
-  function automatic bit contains(string text, string part);
-    if (part.len() == 0 || part.len() > text.len())
-      return 0;
-    for (int i = 0; i + part.len() <= text.len(); i++)
-      if (text.substr(i, i + part.len() - 1) == part)
-        return 1;
-    return 0;
-  endfunction
-
   function automatic string lanes_text(logic [63:0] value);
     return $sformatf("lane0 (%0d, %0d) lane1 (%0d, %0d)",
                      $signed(value[15:0]), $signed(value[31:16]), $signed(value[47:32]), $signed(value[63:48]));
@@ -579,9 +570,9 @@ module keitele_tlc_tb;
       return;
     for (int lane = 0; lane < 2; lane++) begin
       for (int m = 0; m < 6; m++)
-        if (contains($sformatf("keitele_tlc_tb.dut.u_lane%0d.u_coef%0d.u_macro", lane, m), fault_path))
+        if (tlc_macro_check::contains($sformatf("keitele_tlc_tb.dut.u_lane%0d.u_coef%0d.u_macro", lane, m), fault_path))
           fault_macros[6 * lane + m] = 1;
-      if (contains($sformatf("keitele_tlc_tb.dut.u_power%0d.u_ram.u_macro", lane), fault_path))
+      if (tlc_macro_check::contains($sformatf("keitele_tlc_tb.dut.u_power%0d.u_ram.u_macro", lane), fault_path))
         fault_macros[12 + lane] = 1;
     end
     if (fault_macros == 0)

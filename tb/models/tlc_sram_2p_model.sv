@@ -2,10 +2,20 @@
 `define TLC_SRAM_2P_MODEL
 `timescale 1ns/1ps
 
-// set by the testbench while the block is in scan mode, where no macro
-// may be accessed
 package tlc_macro_check;
+  // set by the testbench while the block is in scan mode, where no macro
+  // may be accessed
   bit quiet = 0;
+
+  // macro instances are picked by a part of their path, as +mbist_fault gives it
+  function automatic bit contains(string text, string part);
+    if (part.len() == 0 || part.len() > text.len())
+      return 0;
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1;
+    return 0;
+  endfunction
 endpackage
 
 module tlc_sram_2p_model #(
@@ -94,15 +104,6 @@ module tlc_sram_2p_model #(
   wire [WIDTH-1:0]     b_din  = B_BIST_EN ? B_BIST_DIN  : B_DIN;
   wire [WIDTH-1:0]     b_bm   = B_BIST_EN ? B_BIST_BM   : B_BM;
 
-  function automatic bit contains(string text, string part);
-    if (part.len() == 0 || part.len() > text.len())
-      return 0;
-    for (int i = 0; i + part.len() <= text.len(); i++)
-      if (text.substr(i, i + part.len() - 1) == part)
-        return 1;
-    return 0;
-  endfunction
-
   function automatic logic [WIDTH-1:0] stored(logic [ADDR_BITS-1:0] word);
     logic [WIDTH-1:0] value = memory[word];
     if (fault_here && word == FAULT_WORD && $realtime < fault_until)
@@ -118,7 +119,7 @@ module tlc_sram_2p_model #(
       period_ns = 8.51;
     fault_here = 0;
     if ($value$plusargs("mbist_fault=%s", fault_path))
-      fault_here = contains(instance_path, fault_path);
+      fault_here = tlc_macro_check::contains(instance_path, fault_path);
     if (!$value$plusargs("mbist_fault_value=%d", fault_value))
       fault_value = 1;
     if (!$value$plusargs("mbist_fault_until_ns=%f", fault_until))
