@@ -47,8 +47,9 @@ $(eval $(call stamp,stitch,$(BUILD)/4_place.odb flow/scripts/open.tcl flow/scrip
 $(eval $(call stamp,cts,$(BUILD)/4_stitch.odb flow/scripts/open.tcl flow/scripts/cts.tcl flow/scripts/repair.tcl $(SDC)))
 $(eval $(call stamp,grt,$(BUILD)/5_cts.odb flow/scripts/open.tcl flow/scripts/route.tcl flow/scripts/repair.tcl $(SDC)))
 $(eval $(call stamp,route,$(BUILD)/6_grt.odb flow/scripts/open.tcl flow/scripts/route.tcl flow/scripts/repair.tcl $(SDC)))
-$(eval $(call stamp,eco,$(BUILD)/6_route.odb flow/scripts/open.tcl flow/scripts/eco.tcl flow/scripts/repair.tcl $(SDC)))
-$(eval $(call stamp,final,$(BUILD)/6_eco.odb flow/scripts/open.tcl flow/scripts/finish.tcl))
+$(eval $(call stamp,eco,$(BUILD)/6_route.odb flow/scripts/open.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/repair.tcl $(SDC)))
+$(eval $(call stamp,eco2,$(BUILD)/6_eco.odb flow/scripts/open.tcl flow/scripts/eco_targets.tcl flow/scripts/eco_route.tcl flow/scripts/repair.tcl $(SDC)))
+$(eval $(call stamp,final,$(BUILD)/6_eco2.odb flow/scripts/open.tcl flow/scripts/finish.tcl))
 $(eval $(call stamp,routed_picture,$(BUILD)/6_final.def flow/scripts/picture.py))
 
 # synthesis
@@ -118,7 +119,7 @@ ci:
 cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/6_grt.odb
 route: $(BUILD)/6_route.odb
-eco: $(BUILD)/6_eco.odb
+eco: $(BUILD)/6_eco.odb $(BUILD)/6_eco2.odb
 final: $(BUILD)/6_final.odb
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts.hash
@@ -133,8 +134,11 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.hash
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.hash
 	( time $(OPENROAD) flow/scripts/eco.tcl ) 2>&1 | tee $(LOGS)/6_eco.log
 
+$(BUILD)/6_eco2.odb: $(STAMPS)/eco2.hash
+	( time $(OPENROAD) flow/scripts/eco_targets.tcl ) 2>&1 | tee $(LOGS)/6_eco2.log
+
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(STAMPS)/final.hash
-	( time ROUTED_DB=6_eco.odb $(OPENROAD) flow/scripts/finish.tcl ) 2>&1 | tee $(LOGS)/6_final.log
+	( time ROUTED_DB=6_eco2.odb $(OPENROAD) flow/scripts/finish.tcl ) 2>&1 | tee $(LOGS)/6_final.log
 
 $(BUILD)/6_final.png: $(STAMPS)/routed_picture.hash
 	klayout -zz -rd def_file=$(BUILD)/6_final.def -rd png_file=$@ -r flow/scripts/picture.py

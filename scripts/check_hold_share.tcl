@@ -10,7 +10,8 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set limit_pct 10.0
 
 # Every cell that repair_timing -hold inserts is named hold<N>, at the clock
-# tree, global route and ECO stages alike. Later slew repair may resize one
+# tree, global route and ECO stages alike, and the targeted ECO round names
+# its delay cells eco_hold_<N>. Later slew repair may resize one
 # (a delay cell to a buffer), which keeps its name.
 set cell_area 0.0
 set hold_area 0.0
@@ -24,7 +25,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^hold\d+$} [$inst getName]]} {
+  if {[regexp {^(hold|eco_hold_)\d+$} [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
     dict incr hold_masters [$master getName]
