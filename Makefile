@@ -150,7 +150,7 @@ signoff: all final $(BUILD)/6_final.png views pd-reports
 	$(MAKE) --no-print-directory chains-check tap-description
 	$(MAKE) --no-print-directory scan-sim scan-exit-sim trst-shift-sim SCAN_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) --no-print-directory gate-sim mbist-gate-sim GATE_NETLIST=$(BUILD)/6_final.v
-	$(MAKE) --no-print-directory hold-share utilization ir-shift
+	$(MAKE) --no-print-directory -k hold-share utilization ir-shift
 
 clean:
 	rm -rf $(BUILD) build/signoff_bench

@@ -83,8 +83,8 @@ bits read zero while done is zero.
 Results
 -------
 
-The figures below come from the full sign-off run of run r06 on commit
-57fe6ef, whose gatesim check also passed every run on the synthesized and
+The figures below come from the full sign-off run of run r08 on commit
+2d64c3e, whose gatesim check also passed every run on the synthesized and
 the final netlist, from three random starts and from all ones.
 
 .. list-table::
@@ -134,7 +134,7 @@ Three mutants survive, and no sequence at the ports shows them.
 Gate-level and scan checks
 --------------------------
 
-The project's own scripts run on the final netlist of run r06, which also
+The project's own scripts run on the final netlist of run r08, which also
 holds fill, antenna, tie, clock-tree and hold cells. The Icarus runs use
 the kit's cell models, each flop with a 0.1 ns clock-to-output delay, and
 the Verilator runs take the cells from Liberty.
@@ -144,7 +144,7 @@ the Verilator runs take the cells from Liberty.
 
    * - run
      - command
-     - result on r06
+     - result on r08
    * - scan shift through every chain, SCAN loaded through the TAP,
        ``rst_core_n`` low throughout, every listed cell checked in place
      - ``make scan-sim``

@@ -8,7 +8,7 @@ corners. Before the clock tree the clocks are ideal, so hold is not given.
 The routed run's figures come from the sign-off run on the extracted
 layout. Area is the standard-cell area without fill.
 A record of each run is in the file named in the first column.
-``runs/signoff.csv`` holds the main figures of run r06 and is written by
+``runs/signoff.csv`` holds the main figures of run r08 and is written by
 ``signoff run --record``, which later runs are compared with.
 
 .. list-table::
@@ -77,3 +77,21 @@ A record of each run is in the file named in the first column.
      - 0
      - 0
      - 711,395
+   * - ``r07_r08_targeted_eco`` (r07)
+     - 2d64c3e, before its route fix
+     - GDS, sign-off run stopped before DRC
+     - +0.110 (flow's extraction)
+     - 0
+     - not judged, 7 nets unrouted
+     - 0
+     - not run
+     - 712,030
+   * - ``r07_r08_targeted_eco`` (r08)
+     - 2d64c3e
+     - GDS, full sign-off run
+     - +0.107
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 711,992

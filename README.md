@@ -12,11 +12,10 @@ TAP.
 
 ![Routed block](doc/images/keitele_tlc_routed.png)
 
-The block is **not signed off**. Run r06 took it through every stage to
-GDS, and the full `signoff` run on it, in all five modes at the slow,
-typical and fast corners, ended SIGNOFF OPEN: everything passed but setup
-and hold slack, SRAM input slew and one macro output's load, which are
-the rows of `signoff/pending`.
+The block is **signed off**: `signoff run signoff/keitele_tlc.toml -D
+layout=build/r08` ended SIGNOFF PASS, with 29 checks passed in all five
+modes at the slow, typical and fast corners and nothing pending. Run r08
+is run r06's layout with a second ECO round on the extracted parasitics.
 
 ## RTL freeze
 
@@ -27,11 +26,11 @@ The RTL is frozen at commit 8beeda7. Its last changes had these reasons:
 | every macro enable held low in scan mode | the testbench's scan run on the final netlist flagged macro writes made by the shifting chains (run r03) |
 | every register kept apart in synthesis (flow setting, the RTL is unchanged) | the rtl check found 238 registers without a partner, and one merged collar register drove both lanes' macros (run r04) |
 
-Standard cells take 711,395 um2 after routing in run r06 (without fill,
+Standard cells take 711,992 um2 after routing in run r08 (without fill,
 decap and tap cells), and the macros 1,922,843 um2. At the plan's 53%
-utilization, as (cells + macros) / core area, that is a core of 4.970 mm2,
-or 2,820.0 x 1,762.5 um at 1.6:1, against today's 2,817.12 x 1,757.70 um.
-With today's margins the die would be 2,849.8 x 1,792.7 um (5.109 mm2),
+utilization, as (cells + macros) / core area, that is a core of 4.971 mm2,
+or 2,820.3 x 1,762.7 um at 1.6:1, against today's 2,817.12 x 1,757.70 um.
+With today's margins the die would be 2,850.1 x 1,792.9 um (5.110 mm2),
 which is the figure for a `die_area_um2` goal. Later RTL changes need a
 reason from a report, a review or a failing test.
 
@@ -39,41 +38,42 @@ reason from a report, a review or a failing test.
 
 Slack is from the sign-off run on the extracted layout with 5% OCV and the
 specification's uncertainty. Each figure names the run record in `runs/`
-and the commit that made it. Run r06's layout was made from commit abce7af
-and judged by `signoff run signoff/keitele_tlc.toml -D layout=build/r06
---record` on commit 57fe6ef.
+and the commit that made it. Run r08 is run r06's layout (commit abce7af)
+with the second ECO round of commit 2d64c3e, judged by `signoff run
+signoff/keitele_tlc.toml -D layout=build/r08 --record` on commit 2d64c3e.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core period | 8.51 ns, setup met at slow | -0.395 ns at slow in func, capture, bist and jtag (7 endpoints, lane 1's power update); +1.351 ns at typical, +1.858 ns at fast | r06, abce7af |
-| hold | met at every corner | met in func, capture, bist and jtag (worst +0.013 ns at fast); -0.031 ns at fast in shift | r06, abce7af |
-| shift at 50 MHz | met | setup +4.461 ns at slow; hold -0.031 ns at fast (3 endpoints, MBIST fail bits into the TAP) | r06, abce7af |
-| chirp time | 256 cycles | 256 cycles (`FIGURE chirp_cycles`) | testbench `workload`, 57fe6ef |
-| latency | at most 8 cycles | 6 cycles (`FIGURE latency_cycles`) | testbench `workload`, 57fe6ef |
+| clk_core period | 8.51 ns, setup met at slow | met, +0.107 ns at slow in func, capture, bist and jtag | r08, 2d64c3e |
+| hold | met at every corner | met, +0.008 ns worst (fast, func) | r08, 2d64c3e |
+| shift at 50 MHz | met | met, setup +4.460 ns at slow, hold +0.030 ns at fast | r08, 2d64c3e |
+| chirp time | 256 cycles | 256 cycles (`FIGURE chirp_cycles`) | testbench `workload`, 2d64c3e |
+| latency | at most 8 cycles | 6 cycles (`FIGURE latency_cycles`) | testbench `workload`, 2d64c3e |
 | cells | 31,000 planned, 62,000 ceiling | 44,929 at synthesis; 37,984 by unit, 36,892 without buffers | r06, abce7af |
-| utilization | 53% | 53.20% after routing (52% placed) | r06, abce7af |
-| outline | about 1.6:1 | core 2,817.12 x 1,757.70 um (1.603:1) | r06, abce7af |
+| utilization | 53% | 53.21% after routing (52% placed) | r08, 2d64c3e |
+| outline | about 1.6:1 | core 2,817.12 x 1,757.70 um (1.603:1) | r08, 2d64c3e |
 | scan chains | 16, lengths within 2 | 16, 256 to 257 cells | r06, abce7af |
 | scan hop | at most 150 um | 140.6 um | r06, abce7af |
 | lockup latches | at every change of clock domain | 8 | r06, abce7af |
-| hold buffers | under 10% of cell area | 1.46% (634 cells, 10,346 um2) | r06, abce7af |
-| static IR drop, workload window | 1.6% | 0.64% on VDD, 0.69% on VSS (80.2 mW) | r06, abce7af |
-| static IR drop, scan shift | 2% | 0.29% on VDD, 0.29% on VSS (36.0 mW at slow) | r06, abce7af |
-| DRC | clean | clean (3 of 3 items, 862 rules) | r06, abce7af |
-| LVS | clean | clean (11 of 11 items) | r06, abce7af |
-| routing | no violation | 0 detailed-route violations, no antenna violation | r06, abce7af |
-| coverage | 90% of lines and branches | 100% lines, 100% branches | signoff coverage, 57fe6ef |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff mutants, 57fe6ef |
+| hold buffers | under 10% of cell area | 1.48% (644 cells, 10,509 um2) | r08, 2d64c3e |
+| static IR drop, workload window | 1.6% | 0.64% on VDD, 0.69% on VSS (80.2 mW) | r08, 2d64c3e |
+| static IR drop, scan shift | 2% | 0.29% on VDD, 0.29% on VSS (36.0 mW at slow) | r08, 2d64c3e |
+| clock pin slew, typical | 150 ps | 85.5 ps | r08, 2d64c3e |
+| DRC | clean | clean (3 of 3 items, 862 rules) | r08, 2d64c3e |
+| LVS | clean | clean (11 of 11 items) | r08, 2d64c3e |
+| routing | no violation | no open, short or rule violation; no antenna violation | r08, 2d64c3e |
+| coverage | 90% of lines and branches | 100% lines, 100% branches | signoff coverage, 2d64c3e |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff mutants, 2d64c3e |
 
-Slack in run r06 by mode and corner, in ns:
+Slack in run r08 by mode and corner, in ns:
 
 | mode | setup slow | setup typ | setup fast | hold slow | hold typ | hold fast |
 |---|---|---|---|---|---|---|
-| func | -0.395 | +1.351 | +1.858 | +0.115 | +0.054 | +0.013 |
-| shift | +4.461 | +5.341 | +5.848 | +0.127 | +0.037 | -0.031 |
-| capture | -0.395 | +1.351 | +1.858 | +0.237 | +0.103 | +0.028 |
-| bist | -0.395 | +1.351 | +1.858 | +0.115 | +0.054 | +0.013 |
-| jtag | -0.395 | +1.351 | +1.858 | +0.115 | +0.054 | +0.013 |
+| func | +0.107 | +1.351 | +1.858 | +0.120 | +0.047 | +0.008 |
+| shift | +4.460 | +5.341 | +5.848 | +0.242 | +0.106 | +0.030 |
+| capture | +0.107 | +1.351 | +1.858 | +0.242 | +0.106 | +0.030 |
+| bist | +0.107 | +1.351 | +1.858 | +0.120 | +0.047 | +0.008 |
+| jtag | +0.107 | +1.351 | +1.858 | +0.120 | +0.047 | +0.008 |
 
 ## Status
 
@@ -82,21 +82,15 @@ self-checking testbench (12 runs, all passing on the RTL, the synthesized
 netlist and the final netlist), the RTL at full size, the constraints for
 the five modes, synthesis, the floorplan, scan replacement, the power
 grid, placement, chain stitching with the chain and TAP descriptions, the
-clock tree, routing, the ECO stage, fill, GDS and the hand-off views. In
-run r06 every sign-off check passed but slack and electrical.
+clock tree, routing, both ECO rounds, fill, GDS and the hand-off views.
+`signoff/pending` is empty.
 
-Open, with their figures in `signoff/pending`:
-
-- setup on lane 1's power update, whose long wires the ECO's estimates did not see
-- hold in shift mode at fast on the MBIST fail bits into the TAP's data register
-- slew on eight SRAM input pins at slow
-- one coefficient macro's `A_DOUT[8]` load at slow, 0.2 fF over its limit
-
-The project's utilization check fails by 0.2 points at routing (53.20%
-against its 53.0% bound), since the outline was sized before the final
-cell area was known. A sizing-only ECO round on the extracted parasitics
-stopped with a segmentation fault in OpenROAD's `repair_timing` and is not
-in the flow.
+Open: the project's utilization check fails by 0.21 points at routing
+(53.21% against its 53.0% bound), since the outline was sized before the
+final cell area was known; the outline above is the figure for the next
+floorplan. The r08 layout was built stage by stage (run r06's stages, then
+the second ECO round and fill by hand with the committed scripts), and
+`make signoff` has not yet been run in one piece from a clean checkout.
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -112,7 +106,7 @@ SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`).
 |---|---|
 | `make ci` | the test command: testbench, coverage and mutants through `signoff`, synthesis, floorplan, scan replacement, power grid, placement, placed timing, the floorplan check, chain stitching, the chain check and `signoff run --early` |
 | `make` | synthesis to placement, placed timing, the layout picture and the floorplan check |
-| `make final` | clock tree, global and detailed routing, the ECO stage, fill and the GDS |
+| `make final` | clock tree, global and detailed routing, both ECO rounds, fill and the GDS |
 | `make views` | hand-off views: LEF, Liberty at slow, typical and fast (each written in a session of its own), netlist, SPEF, and the SDC of every mode |
 | `make signoff` | every stage to the GDS and the views, the full `signoff` run, then the project's own checks on the final netlist and layout |
 | `make stitch` | chain stitching by location, and the chain description |
@@ -137,7 +131,7 @@ These checks are the project's own and cover what `signoff` does not
 measure. Each was seen to fail once on a doctored input
 (`doc/verification.rst`).
 
-| check | script | run r06 |
+| check | script | run r08 |
 |---|---|---|
 | floorplan: utilization, keep-outs, pin sides, macro rows and orientation, routing layers, IR tap positions | `scripts/check_floorplan.tcl` | pass (placement) |
 | scan chains: count, balance, hops, lockup latches, chain ends | `scripts/check_chains.py` | pass |
@@ -145,8 +139,8 @@ measure. Each was seen to fail once on a doctored input
 | scan exit by BYPASS and `trst_n` in mid-shift on the final netlist | `tests/scan/run_scan_sim.py --test exit`, `--test trst` | pass |
 | control outputs known after reset, final netlist | `tests/gates/run_gate_sim.py reset` | pass |
 | MBIST through the TAP on the final netlist | `tests/gates/run_gate_sim.py mbist` | pass, and fails on the injected fault |
-| hold-buffer share | `scripts/check_hold_share.tcl` | pass, 1.46% |
-| utilization and aspect ratio | `scripts/check_utilization.tcl` | fail, 53.20% against 53.0%; aspect 1.603:1 passes |
+| hold-buffer share | `scripts/check_hold_share.tcl` | pass, 1.48% |
+| utilization and aspect ratio | `scripts/check_utilization.tcl` | fail, 53.21% against 53.0%; aspect 1.603:1 passes |
 | IR drop at scan-shift activity | `scripts/check_ir_shift.tcl` | pass, 0.29% |
 
 ## Documents
