@@ -22,7 +22,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
   WORK_HOME=$(CURDIR)/$(BUILD)/orfs RESULTS_DIR=$(CURDIR)/$(BUILD) LOG_DIR=$(CURDIR)/$(LOGS) \
   REPORTS_DIR=$(CURDIR)/$(REPORTS) OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects NUM_CORES=$(THREADS)
 
-.PHONY: all synth floorplan scan pdn place reports picture check early bench ci cts grt route eco final signoff clean FORCE
+.PHONY: all synth floorplan scan pdn supply-taps place reports picture check early bench ci cts grt route eco final signoff clean FORCE
 
 all: reports picture check
 
@@ -37,9 +37,9 @@ $(STAMPS)/$(1).hash: $(2) FORCE
 endef
 
 $(eval $(call stamp,synth,design.json $(RTL) flow/config.mk $(SDC) flow/scripts/synth_keep.tcl flow/scripts/unit_synth.tcl flow/scripts/unit_cells.tcl))
-$(eval $(call stamp,floorplan,$(BUILD)/1_synth.odb flow/scripts/open.tcl flow/scripts/floorplan.tcl $(SDC)))
+$(eval $(call stamp,floorplan,$(BUILD)/1_synth.odb flow/scripts/open.tcl flow/scripts/floorplan.tcl flow/scripts/freeze.tcl $(SDC)))
 $(eval $(call stamp,scan,$(BUILD)/2_floorplan.odb flow/scripts/open.tcl flow/scripts/scan.tcl $(SDC)))
-$(eval $(call stamp,pdn,$(BUILD)/3_scan.odb flow/scripts/open.tcl flow/scripts/pdn.tcl $(SDC) signoff/keitele_tlc.toml))
+$(eval $(call stamp,pdn,$(BUILD)/3_scan.odb flow/scripts/open.tcl flow/scripts/checks.tcl flow/scripts/pdn.tcl $(SDC) signoff/keitele_tlc.toml))
 $(eval $(call stamp,place,$(BUILD)/3_pdn.odb flow/scripts/open.tcl flow/scripts/place.tcl $(SDC)))
 $(eval $(call stamp,reports,$(BUILD)/4_place.odb flow/scripts/open.tcl flow/scripts/report_place.tcl $(SDC)))
 $(eval $(call stamp,picture,$(BUILD)/4_place.def flow/scripts/picture.py))
@@ -77,6 +77,15 @@ $(BUILD)/3_scan.odb: $(STAMPS)/scan.hash
 
 $(BUILD)/3_pdn.odb: $(STAMPS)/pdn.hash
 	( time $(OPENROAD) flow/scripts/pdn.tcl ) 2>&1 | tee $(LOGS)/3_pdn.log
+
+# The power grid stage writes the supply taps that its straps give, and
+# fails while the sign-off configuration names others. This copies them in.
+supply-taps:
+	python3 -c 'import re, sys; taps = open(sys.argv[1]).read(); config = open(sys.argv[2]).read(); \
+	  lines = dict(line.split(" = ", 1) for line in taps.splitlines()); \
+	  config = re.sub(r"^(sources\.(VDD|VSS)) = .*$$", lambda m: m.group(1) + " = " + lines[m.group(1)], config, flags=re.M); \
+	  open(sys.argv[2], "w").write(config)' $(BUILD)/supply_taps.toml signoff/keitele_tlc.toml
+	grep '^sources' signoff/keitele_tlc.toml
 
 $(BUILD)/4_place.odb $(BUILD)/4_place.def &: $(STAMPS)/place.hash
 	( time $(OPENROAD) flow/scripts/place.tcl ) 2>&1 | tee $(LOGS)/4_place.log

@@ -13,10 +13,49 @@ Outline
 
 The macros take 1.923 mm2, twelve coefficient macros of 685.49 x 219.77 um
 and two power macros of 419.95 x 136.97 um. Utilization is the area of the
-standard cells and macros over the core area, as OpenROAD reports it. With
-the plan's 0.70 mm2 of standard cells after routing, 53% gives a core of
-about 4.95 mm2, or 2,817 x 1,759 um at 1.6:1. The outline is computed again
-from the measured cell area at RTL freeze.
+standard cells and macros over the core area, as OpenROAD reports it. The
+first outline assumed 0.70 mm2 of standard cells after routing, which gave
+a core of 2,817.12 x 1,757.70 um.
+
+The outline is fixed at RTL freeze (commit 8beeda7) from run r08's
+standard-cell area after routing, 711,992 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derivation
+     - value
+   * - core area
+     - (711,992 + 1,922,843) / 0.53
+     - 4,971,387 um2
+   * - rows
+     - sqrt(4,971,387 / 1.6) / 3.78 = 466.3, rounded
+     - 466, or 1,761.48 um
+   * - sites
+     - 4,971,387 / 1,761.48 / 0.48 = 5,879.8, rounded
+     - 5,880, or 2,822.40 um
+   * - core
+     - 2,822.40 x 1,761.48 um, 1.602:1
+     - 4,971,601 um2, 53.00% at the frozen area
+   * - die
+     - core plus 31 sites and 4 rows on each side (14.88 and 15.12 um)
+     - 2,852.16 x 1,791.72 um, 5,110,277 um2
+
+flow/scripts/freeze.tcl holds the frozen area, and flow/scripts/floorplan.tcl
+derives the outline from it and the macros' own sizes. The margins keep the
+core on the 0.48 um column and 0.42 um track grids. Everything else in the
+floorplan (macro rows, channels, pin regions, blockages, supply taps) is
+placed relative to the outline.
+
+The specification's 53% and 1.6:1 are read to the figures given, so the
+routed block must lie between 52.5% and 53.5% and its core ratio between
+1.55 and 1.65. scripts/check_utilization.tcl holds the routed block to
+both. scripts/check_floorplan.tcl holds the outline to the same band at the
+frozen area, and the placed design below 53.5%, since the clock tree and
+hold repair add about a tenth to the cells after placement.
+
+The regions below are in core coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -27,27 +66,27 @@ from the measured cell area at RTL freeze.
      - contents
    * - row N1
      - 480 to 2,577
-     - 1,539 to 1,759
+     - 1,542 to 1,761
      - lane 0 coefficient macros 0 to 2, R0, pins facing down
    * - channel A
      - 480 to 2,577
-     - 1,110 to 1,539
+     - 1,111 to 1,542
      - lane 0 capture flops, bank select, multipliers and update
    * - row N2
      - 480 to 2,577
-     - 890 to 1,110
+     - 891 to 1,111
      - lane 0 coefficient macros 3 to 5, MX, pins facing up
    * - gap
      -
-     - 870 to 890
+     - 871 to 891
      - placement blockage, straps only
    * - row S2
      - 480 to 2,577
-     - 650 to 870
+     - 651 to 871
      - lane 1 coefficient macros 3 to 5, R0, pins facing down
    * - channel B
      - 480 to 2,577
-     - 220 to 650
+     - 220 to 651
      - lane 1 datapath
    * - row S1
      - 480 to 2,577
@@ -59,7 +98,7 @@ from the measured cell area at RTL freeze.
      - input aligner, sequencer, power macros, power update, TAP and
        MBIST controller in the south-west
    * - east column
-     - 2,577 to 2,817
+     - 2,577 to 2,822
      - full height
      - output FIFO, output register, credit return
 
@@ -71,7 +110,7 @@ macros centred in the column that gap was 30 um, and global routing
 overflowed there in run r05.
 
 Macros in a row stand 20 um apart, so a row of three is 3 x 685.49 + 2 x 20
-= 2,096.5 um long. The channels are 429 um tall, which leaves room for the
+= 2,096.5 um long. The channels are 431.2 um tall, which leaves room for the
 lane's cells and for the capture flops within a few tens of microns of each
 macro's pin edge.
 
@@ -133,7 +172,8 @@ TopMetal1 straps run north and south over the full height, and TopMetal2 is
 left to the chip. The block's supply pins are the TopMetal1 straps at the
 north and south edges.
 
-The chip feeds each rail at five TopMetal2 taps in all. VDD is tapped at
+The chip feeds each rail at five TopMetal2 taps in all, 2 um inside the
+die edge. VDD is tapped at
 1/6, 1/2 and 5/6 of the width on the north edge and at 1/3 and 2/3 on the
 south edge, and VSS the other way round. A TopMetal1 strap runs under each
 tap, and these ten points are the sources of the IR check. The power window

@@ -196,8 +196,9 @@ outside the repository, and failed as shown.
      - doctored input
      - what it printed
    * - floorplan check
-     - utilization target moved to 50%
-     - ``FAIL utilization 51.50% outside 44.0 to 50.0%``
+     - run r09's placed outline grown by 40 rows at the north edge
+     - ``FAIL outline gives 48.81% at the frozen cell area, outside 52.5 to
+       53.5%``, ``FAIL aspect ratio 1.476:1 outside 1.55 to 1.65``
    * - floorplan check
      - keep-out widened to 14 um
      - ``FAIL _40138_ lies in the keep-out of u_lane1.u_coef5.u_macro``
@@ -252,9 +253,9 @@ outside the repository, and failed as shown.
      - 4,500 delay cells named as hold buffers added
      - ``hold share: FAIL 10.25% of cell area, limit 10%``
    * - utilization and aspect ratio
-     - 2,000 cells added; die and core 600 um taller
-     - ``FAIL utilization 53.16% outside 47.0 to 53.0%``, ``FAIL aspect
-       ratio 1.195:1``
+     - run r08's routed outline grown by 40 rows at the north edge
+     - ``FAIL utilization 49.00% outside 52.5 to 53.5%``, ``FAIL aspect
+       ratio 1.476:1 (core)``
    * - IR drop at scan-shift activity
      - all five VDD taps on one strap; a tap off its strap; run r04's
        netlist

@@ -18,15 +18,19 @@ proc microns {value} {
 }
 
 # targets
-# Utilization is held at 53% for the routed block. The placed design must
-# stay under it and leave about 6 points for the clock tree and hold repair.
-set utilization_target 53.0
-set utilization_allowance 6.0
+# The specification's 53% is read to the two figures given, 52.5% up to
+# 53.5%, and its 1.6:1 to 1.55 up to 1.65. The outline is held to the band
+# at the standard-cell area of RTL freeze, from which it was sized, and
+# the placed design must stay under the band's top, since the clock tree
+# and hold repair still add about a tenth to its cells.
+source flow/scripts/freeze.tcl
+set utilization_tolerance 0.5
+set aspect_tolerance 0.05
 set halo 10.0
 set west_column 480.0
 set macro_gap 20.0
 set centre_gap 20.0
-foreach name {utilization_target utilization_allowance halo west_column macro_gap centre_gap} {
+foreach name {freeze_cell_area target_utilization utilization_tolerance halo west_column macro_gap centre_gap} {
   if {[info exists ::env(CHECK_[string toupper $name])]} {
     set $name $::env(CHECK_[string toupper $name])
   }
@@ -55,11 +59,23 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
-puts [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+set outline_utilization [expr {100 * ($freeze_cell_area + $macro_area) / $core_area}]
+set low [expr {$target_utilization - $utilization_tolerance}]
+set high [expr {$target_utilization + $utilization_tolerance}]
+puts [format "utilization %.2f%% placed (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
   $utilization $cell_area $macro_area $core_area]
-if {$utilization > $utilization_target || $utilization < $utilization_target - $utilization_allowance} {
-  fail [format "utilization %.2f%% outside %.1f to %.1f%%" $utilization \
-    [expr {$utilization_target - $utilization_allowance}] $utilization_target]
+puts [format "utilization %.2f%% at the frozen cell area of %.0f um2" $outline_utilization $freeze_cell_area]
+if {$outline_utilization < $low || $outline_utilization > $high} {
+  fail [format "outline gives %.2f%% at the frozen cell area, outside %.1f to %.1f%%" $outline_utilization $low $high]
+}
+if {$utilization > $high} {
+  fail [format "placed utilization %.2f%% over %.1f%%" $utilization $high]
+}
+set aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
+puts [format "aspect ratio %.3f:1" $aspect]
+if {abs($aspect - $target_aspect) > $aspect_tolerance} {
+  fail [format "aspect ratio %.3f:1 outside %.2f to %.2f" $aspect \
+    [expr {$target_aspect - $aspect_tolerance}] [expr {$target_aspect + $aspect_tolerance}]]
 }
 
 # macro rows and orientation

@@ -10,15 +10,13 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
 
 # limits
-# The same utilization target and allowance as the floorplan check on the
-# placed block, which the routed block must still meet. The outline is
-# about 1.6:1, read to the one decimal given, so the core ratio must round
-# to 1.6.
-set utilization_target 53.0
-set utilization_allowance 6.0
-set aspect_target 1.6
+# The specification's 53% and 1.6:1 are read to the two figures given,
+# so the routed block must lie between 52.5% and 53.5%, and the core ratio
+# between 1.55 and 1.65.
+source flow/scripts/freeze.tcl
+set utilization_tolerance 0.5
 set aspect_tolerance 0.05
-foreach name {utilization_target utilization_allowance aspect_target aspect_tolerance} {
+foreach name {target_utilization utilization_tolerance} {
   if {[info exists ::env(CHECK_[string toupper $name])]} {
     set $name $::env(CHECK_[string toupper $name])
   }
@@ -74,16 +72,17 @@ set die_aspect [expr {$die_width / $die_height}]
 puts [format "utilization: %d standard cells %.0f um2, %d macros %.0f um2" $cells $cell_area $macros $macro_area]
 
 # figures against the limits
-set low [expr {$utilization_target - $utilization_allowance}]
-if {$utilization > $utilization_target || $utilization < $low} {
-  puts [format "utilization: FAIL utilization %.2f%% outside %.1f to %.1f%%" $utilization $low $utilization_target]
+set low [expr {$target_utilization - $utilization_tolerance}]
+set high [expr {$target_utilization + $utilization_tolerance}]
+if {$utilization > $high || $utilization < $low} {
+  puts [format "utilization: FAIL utilization %.2f%% outside %.1f to %.1f%%" $utilization $low $high]
   incr failures
 } else {
-  puts [format "utilization: PASS utilization %.2f%%, limit %.1f to %.1f%%" $utilization $low $utilization_target]
+  puts [format "utilization: PASS utilization %.2f%%, limit %.1f to %.1f%%" $utilization $low $high]
 }
-set verdict [expr {abs($aspect - $aspect_target) < $aspect_tolerance ? "PASS" : "FAIL"}]
+set verdict [expr {abs($aspect - $target_aspect) <= $aspect_tolerance ? "PASS" : "FAIL"}]
 puts [format "utilization: %s aspect ratio %.3f:1 (core), %.3f:1 (die), limit %.2f to %.2f" $verdict \
-  $aspect $die_aspect [expr {$aspect_target - $aspect_tolerance}] [expr {$aspect_target + $aspect_tolerance}]]
+  $aspect $die_aspect [expr {$target_aspect - $aspect_tolerance}] [expr {$target_aspect + $aspect_tolerance}]]
 if {$verdict eq "FAIL"} {
   incr failures
 }

@@ -92,3 +92,11 @@ max = 256
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 8
+
+# outline fixed at RTL freeze: 711,992 um2 of cells and 1,922,843 um2 of
+# macros at 53% utilization give a 4.971 mm2 core at 1.6:1, 5.110 mm2 of die
+# with the floorplan's margins
+[[goal]]
+figure = "die_area_um2"
+min = 5097000
+max = 5123000

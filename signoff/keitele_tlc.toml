@@ -42,14 +42,16 @@ model = ["tb/models/tlc_sram_2p_model.sv", "tb/models/RM_IHPSG13_2P_256x16_c2_bm
 
 # supply taps on the TopMetal1 straps, five per rail: VDD at 1/6, 1/2 and
 # 5/6 of the width on the north edge and 1/3, 2/3 on the south edge, VSS
-# the other way round, each on the nearest strap of its rail
+# the other way round, each on the nearest strap of its rail. The sources
+# lines are generated: 'make supply-taps' copies them from the power grid
+# stage, which fails while they differ from its straps.
 [power]
 mode = "func"
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
-sources.VDD = [["TopMetal1", 479.48, 1785.94], ["TopMetal1", 1439.48, 1785.94], ["TopMetal1", 2359.48, 1785.94], ["TopMetal1", 959.48, 2.0], ["TopMetal1", 1879.48, 2.0]]
-sources.VSS = [["TopMetal1", 939.48, 1785.94], ["TopMetal1", 1899.48, 1785.94], ["TopMetal1", 459.48, 2.0], ["TopMetal1", 1419.48, 2.0], ["TopMetal1", 2379.48, 2.0]]
+sources.VDD = [["TopMetal1", 479.48, 1789.72], ["TopMetal1", 1439.48, 1789.72], ["TopMetal1", 2359.48, 1789.72], ["TopMetal1", 959.48, 2.00], ["TopMetal1", 1919.48, 2.00]]
+sources.VSS = [["TopMetal1", 939.48, 1789.72], ["TopMetal1", 1899.48, 1789.72], ["TopMetal1", 459.48, 2.00], ["TopMetal1", 1419.48, 2.00], ["TopMetal1", 2379.48, 2.00]]
 
 # clock-domain crossings
 [[crossing]]

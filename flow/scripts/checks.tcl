@@ -58,40 +58,88 @@ proc check_supplies {{floorplanning 0}} {
   }
 }
 
-# the IR sources named for sign-off each lie on a strap of their own rail
-proc check_taps {config_file} {
+# supply taps
+# Five taps per rail on the TopMetal1 straps: VDD at 1/6, 1/2 and 5/6 of
+# the die width on the north edge and at 1/3 and 2/3 on the south edge,
+# VSS the other way round, each on the centre line of the nearest strap of
+# its rail and 2 um inside the die edge. Returns {net {layer x y} ...}.
+proc supply_taps {} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  set width [expr {([$die xMax] - [$die xMin]) / $dbu}]
+  set north [expr {[$die yMax] / $dbu - 2.0}]
+  set south [expr {[$die yMin] / $dbu + 2.0}]
+  set places [dict create \
+    VDD [list $north {1 3 5} $south {2 4}] \
+    VSS [list $north {2 4} $south {1 3 5}]]
+  set taps {}
+  foreach net {VDD VSS} {
+    set centres {}
+    foreach wire [[$block findNet $net] getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" && [$box getDY] > [$box getDX]} {
+          lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        }
+      }
+    }
+    if {![llength $centres]} {
+      error "no TopMetal1 straps on $net"
+    }
+    foreach {y sixths} [dict get $places $net] {
+      foreach sixth $sixths {
+        set aim [expr {[$die xMin] / $dbu + $width * $sixth / 6.0}]
+        set best [lindex $centres 0]
+        foreach x $centres {
+          if {abs($x - $aim) < abs($best - $aim)} {
+            set best $x
+          }
+        }
+        dict lappend taps $net [list TopMetal1 [format %.2f $best] [format %.2f $y]]
+      }
+    }
+  }
+  return $taps
+}
+
+# The sign-off configuration must name exactly the taps above. They are
+# also written to supply_taps.toml in the build folder, from which
+# 'make supply-taps' copies them into the configuration.
+proc check_taps {config_file} {
   set config [open $config_file]
   set text [read $config]
   close $config
-  set taps 0
+  set taps [supply_taps]
+  set fragment [open $::build/supply_taps.toml w]
+  foreach net {VDD VSS} {
+    set points {}
+    foreach tap [dict get $taps $net] {
+      lassign $tap layer x y
+      lappend points "\[\"$layer\", $x, $y\]"
+    }
+    puts $fragment "sources.$net = \[[join $points {, }]\]"
+  }
+  close $fragment
+  set count 0
   foreach net {VDD VSS} {
     if {![regexp -line "^sources\\.$net = \\\[(.*)\\\]\$" $text -> points]} {
       error "$config_file: no sources for $net"
     }
-    foreach {-> layer x y} [regexp -all -inline {\["(\w+)", ([\d.]+), ([\d.]+)\]} $points] {
-      set px [expr {round($x * $dbu)}]
-      set py [expr {round($y * $dbu)}]
-      set found 0
-      foreach wire [[$block findNet $net] getSWires] {
-        foreach box [$wire getWires] {
-          if {![$box isVia] && [[$box getTechLayer] getName] eq $layer
-              && $px >= [$box xMin] && $px <= [$box xMax] && $py >= [$box yMin] && $py <= [$box yMax]} {
-            set found 1
-          }
-        }
+    set named [regexp -all -inline {\["(\w+)", ([\d.]+), ([\d.]+)\]} $points]
+    set expected [dict get $taps $net]
+    if {[llength $named] != 4 * [llength $expected]} {
+      error "$config_file: [expr {[llength $named] / 4}] $net sources, expected [llength $expected]"
+    }
+    foreach {-> layer x y} $named tap $expected {
+      lassign $tap want_layer want_x want_y
+      if {$layer ne $want_layer || abs($x - $want_x) > 0.005 || abs($y - $want_y) > 0.005} {
+        error "$config_file: $net source at ($x, $y) on $layer, the grid puts it at ($want_x, $want_y);\
+          run 'make supply-taps'"
       }
-      if {!$found} {
-        error "$net source at ($x, $y) is not on a $layer strap of $net"
-      }
-      incr taps
+      incr count
     }
   }
-  if {$taps != 10} {
-    error "expected ten supply taps, found $taps"
-  }
-  puts "supply taps: $taps on their straps"
+  puts "supply taps: $count on their straps, as in $config_file"
 }
 
 # nothing untimed but the scan inputs that wait for chain stitching;

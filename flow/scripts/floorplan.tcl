@@ -12,12 +12,24 @@ repair_tie_fanout -separation 20 [get_lib_pins sg13g2_tiehi/L_HI]
 remove_buffers
 
 # outline
-# 5,869 sites by 465 rows give a core of 2,817.12 x 1,757.70 um (1.60:1).
-# The margins keep the core on the 0.48 um column and 0.42 um track grids.
+# The core is sized at RTL freeze for 53% utilization at 1.6:1: the row
+# count follows from the ratio, the site count from the area. The margins
+# keep the core on the 0.48 um column and 0.42 um track grids.
+source flow/scripts/freeze.tcl
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {5869 * $site_width}]
-set core_height [expr {465 * $row_height}]
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  }
+}
+set core_target [expr {($freeze_cell_area + $macro_area) / ($target_utilization / 100.0)}]
+set row_count [expr {round(sqrt($core_target / $target_aspect) / $row_height)}]
+set site_count [expr {round($core_target / ($row_count * $row_height) / $site_width)}]
+set core_width [expr {$site_count * $site_width}]
+set core_height [expr {$row_count * $row_height}]
 set margin_x [expr {31 * $site_width}]
 set margin_y [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -180,10 +192,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um, channel %.2f um" \
-  $core_width $core_height $die_width $die_height $channel]
-puts [format "area: standard cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
-  $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+puts [format "outline: %d sites by %d rows, core %.2f x %.2f um, die %.2f x %.2f um, channel %.2f um" \
+  $site_count $row_count $core_width $core_height $die_width $die_height $channel]
+puts [format "area: standard cells %.0f um2, macros %.0f um2, utilization %.2f%%, %.2f%% at the frozen %.0f um2" \
+  $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}] \
+  [expr {100 * ($freeze_cell_area + $macro_area) / $core_area}] $freeze_cell_area]
 report_design_area
 
 write_db $build/2_floorplan.odb
