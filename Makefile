@@ -154,12 +154,19 @@ $(BUILD)/6_final.png: $(STAMPS)/routed_picture.hash
 
 # sign-off: every stage to GDS, the command, then the project's own checks
 # on the final netlist
+# The own checks run whatever the command's verdict, and the target fails
+# at the end if the command or any of them failed.
+PROJECT_CHECKS := chains-check tap-description scan-sim scan-exit-sim trst-shift-sim gate-sim mbist-gate-sim \
+  hold-share utilization ir-shift
+
 signoff: all final $(BUILD)/6_final.png views pd-reports
-	signoff run signoff/keitele_tlc.toml -D layout=$(BUILD) -j $(THREADS)
-	$(MAKE) --no-print-directory chains-check tap-description
-	$(MAKE) --no-print-directory scan-sim scan-exit-sim trst-shift-sim SCAN_NETLIST=$(BUILD)/6_final.v
-	$(MAKE) --no-print-directory gate-sim mbist-gate-sim GATE_NETLIST=$(BUILD)/6_final.v
-	$(MAKE) --no-print-directory -k hold-share utilization ir-shift
+	status=0; \
+	( time signoff run signoff/keitele_tlc.toml -D layout=$(BUILD) -j $(THREADS) ) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD)/6_final.v GATE_NETLIST=$(BUILD)/6_final.v \
+	    CHECK_OUT=$(BUILD)/checks || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD) build/signoff_bench

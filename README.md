@@ -12,10 +12,14 @@ TAP.
 
 ![Routed block](doc/images/keitele_tlc_routed.png)
 
-The block is **signed off**: `signoff run signoff/keitele_tlc.toml -D
-layout=build/r08` ended SIGNOFF PASS, with 29 checks passed in all five
-modes at the slow, typical and fast corners and nothing pending. Run r08
-is run r06's layout with a second ECO round on the extracted parasitics.
+The block is **not yet signed off**. `signoff run signoff/keitele_tlc.toml
+-D layout=build/r08` ended SIGNOFF PASS, with 29 checks passed in all five
+modes at the slow, typical and fast corners and nothing pending, but run
+r08 was a layout built stage by stage: run r06's database with a second
+ECO round and fill run on a copy of it, at the outline sized before RTL
+freeze. The block is signed off when one `make signoff` from a clean
+checkout, into an empty build folder, gives SIGNOFF PASS at the outline
+fixed at RTL freeze and every project check passes on its database.
 
 ## RTL freeze
 
@@ -27,12 +31,12 @@ The RTL is frozen at commit 8beeda7. Its last changes had these reasons:
 | every register kept apart in synthesis (flow setting, the RTL is unchanged) | the rtl check found 238 registers without a partner, and one merged collar register drove both lanes' macros (run r04) |
 
 Standard cells take 711,992 um2 after routing in run r08 (without fill,
-decap and tap cells), and the macros 1,922,843 um2. At the plan's 53%
-utilization, as (cells + macros) / core area, that is a core of 4.971 mm2,
-or 2,820.3 x 1,762.7 um at 1.6:1, against today's 2,817.12 x 1,757.70 um.
-With today's margins the die would be 2,850.1 x 1,792.9 um (5.110 mm2),
-which is the figure for a `die_area_um2` goal. Later RTL changes need a
-reason from a report, a review or a failing test.
+decap and tap cells), and the macros 1,922,843 um2. The outline is fixed
+from these figures at 53% utilization and 1.6:1: a core of 5,880 sites by
+466 rows, 2,822.40 x 1,761.48 um, and a die of 2,852.16 x 1,791.72 um
+(5.110 mm2), which the limits hold as the `die_area_um2` goal. The
+derivation is in doc/floorplan.rst. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
