@@ -6,7 +6,7 @@ PD_MODES := func shift
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := shift capture bist jtag
 
-.PHONY: views pd-reports layout-picture hold-share utilization ir-shift
+.PHONY: views pd-reports layout-picture hold-share utilization ir-shift rc-compare
 
 # timing after each stage, slow and fast corners
 pd-reports: $(foreach stage,5_cts 6_grt 6_route 6_final,$(foreach mode,$(PD_MODES),$(REPORTS)/$(stage)_$(mode).rpt))
@@ -54,3 +54,21 @@ ir-shift:
 	mkdir -p $(CHECK_OUT)
 	( time FINAL_DB=$(FINAL_DB) IR_CONFIG=$(IR_CONFIG) CHECK_OUT=$(CHECK_OUT) $(OPENROAD) scripts/check_ir_shift.tcl ) 2>&1 \
 	  | tee $(CHECK_OUT)/ir_shift.log
+
+# estimated against extracted timing on the 50 worst setup paths, with the
+# layer values of commit RC_BASE and those of flow/scripts/rc.tcl
+# The routed database and the slow copy of its extraction are only read,
+# never built from here.
+RC_BASE ?= cc270f8
+RC_COMPARE_OUT ?= $(BUILD)/rc_compare
+
+rc-compare:
+	mkdir -p $(RC_COMPARE_OUT)
+	git show $(RC_BASE):flow/scripts/rc.tcl > $(RC_COMPARE_OUT)/rc_before.tcl
+	( time RC_COMPARE_SIDE=extracted RC_COMPARE_OUT=$(RC_COMPARE_OUT) $(OPENROAD) flow/scripts/rc_compare.tcl ) 2>&1 \
+	  | tee $(RC_COMPARE_OUT)/extracted.log
+	( time RC_COMPARE_SIDE=estimated RC_COMPARE_OUT=$(RC_COMPARE_OUT) RC_TAG=before RC_FILE=$(RC_COMPARE_OUT)/rc_before.tcl \
+	  $(OPENROAD) flow/scripts/rc_compare.tcl ) 2>&1 | tee $(RC_COMPARE_OUT)/before.log
+	( time RC_COMPARE_SIDE=estimated RC_COMPARE_OUT=$(RC_COMPARE_OUT) RC_TAG=after RC_FILE=flow/scripts/rc.tcl \
+	  $(OPENROAD) flow/scripts/rc_compare.tcl ) 2>&1 | tee $(RC_COMPARE_OUT)/after.log
+	RC_COMPARE_SIDE=table RC_COMPARE_OUT=$(RC_COMPARE_OUT) tclsh flow/scripts/rc_compare.tcl
