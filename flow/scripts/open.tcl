@@ -38,4 +38,6 @@ read_constraints
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_gated_clk_checks_enabled 1
 sta::set_recovery_removal_checks_enabled 1
-source $platform/setRC.tcl
+
+# wire estimates fitted to the kit's extraction, from placement on
+source flow/scripts/rc.tcl
