@@ -95,13 +95,16 @@ def write_cells_header(chains, header):
     held_low = [find_cell(chains, pattern) for pattern in ACKNOWLEDGE]
     request = find_cell(chains, REQUEST)
     done_copy = find_cell(chains, DONE_COPY)
-    chain_list = ", ".join(str(index) for index, _, _ in held_low)
-    depth_list = ", ".join(str(cell_depth(chains, index, position)) for index, position, _ in held_low)
     outputs = ", ".join(cell_output(cell) for _, _, cell in held_low)
+    # case functions rather than unpacked array parameters, which Icarus
+    # does not take
     text = f"localparam int LOW_CELLS = {len(held_low)};\n"
-    text += f"localparam int LOW_CHAIN [LOW_CELLS] = '{{{chain_list}}};\n"
-    text += f"localparam int LOW_DEPTH [LOW_CELLS] = '{{{depth_list}}};\n\n"
-    text += f"wire [LOW_CELLS-1:0] low_cells = {{{outputs}}};\n"
+    for function, values in (("low_chain", [index for index, _, _ in held_low]),
+                             ("low_depth", [cell_depth(chains, index, position) for index, position, _ in held_low])):
+        text += f"\nfunction automatic int {function}(int index);\n  case (index)\n"
+        text += "".join(f"    {i}: return {v};\n" for i, v in enumerate(values))
+        text += "    default: return -1;\n  endcase\nendfunction\n"
+    text += f"\nwire [LOW_CELLS-1:0] low_cells = {{{outputs}}};\n"
     text += f"wire request_cell = {cell_output(request[2])};\n"
     text += f"wire done_copy_cell = {cell_output(done_copy[2])};\n"
     header.write_text(text)
@@ -172,6 +175,7 @@ def main():
     parser.add_argument("--test", choices=sorted(TESTS), default="shift")
     parser.add_argument("--simulator", choices=("verilator", "icarus"),
                         help="icarus for the shift, verilator for the scan mode tests by default")
+    parser.add_argument("--jobs", type=int, default=4, help="Verilator build jobs")
     args = parser.parse_args()
     top, test, prefix = TESTS[args.test]
     simulator = args.simulator or ("verilator" if test else "icarus")
@@ -179,8 +183,6 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     log = work / f"{prefix}.log"
     try:
-        if test and simulator != "verilator":
-            raise RuntimeError("the scan mode tests use unpacked array parameters, which Icarus does not support")
         if not Path(args.netlist).exists():
             raise RuntimeError(f"{args.netlist} not found")
         chains = read_chains(args.chains)
@@ -197,7 +199,7 @@ def main():
         plusargs = [f"+test={test}"] if test else []
         started = time.time()
         if simulator == "verilator":
-            command = ["verilator", "--binary", "--timing", "-j", "4", "--top-module", top, "-Wno-fatal",
+            command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "--top-module", top, "-Wno-fatal",
                        "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "--Mdir", str(work / "obj"), *includes,
                        *map(str, sources)]
             # the runner decides which macro model errors fail the run, so

@@ -86,6 +86,33 @@ module scan_mode_tb;
     end
   endtask
 
+  // unknown outputs once the chains or the resets have set the core's state
+  bit output_watch = 0;
+  int output_edges = 0;
+  int output_unknown = 0;
+
+  always @(negedge clk_core)
+    if (output_watch) begin
+      output_edges++;
+      // Icarus can report a known concatenation as unknown to $isunknown, so
+      // the unknowns are found by reduction instead
+      if ((^{spec_in_ready, res_out_valid}) === 1'bx
+          || res_out_valid === 1'b1 && (^{res_out_data, res_out_first}) === 1'bx) begin
+        if (output_unknown < 4)
+          $display("%s: unknown output at %0d ps: spec_in_ready %b, res_out_valid %b, res_out_first %b, res_out_data %h",
+                   prefix, longint'($realtime * 1000.0), spec_in_ready, res_out_valid, res_out_first, res_out_data);
+        output_unknown++;
+      end
+    end
+
+  task automatic check_unknowns();
+    check(output_unknown == 0 && output_edges > 0,
+          $sformatf("outputs unknown at %0d of %0d clk_core edges", output_unknown, output_edges));
+    check(macro_late_unknown == 0 && macro_late_edges > 0,
+          $sformatf("macro enables unknown at %0d of %0d clock edges after scan mode", macro_late_unknown,
+                    macro_late_edges));
+  endtask
+
   task automatic use_functional_clocks();
     // switch while all three clocks are low, so that neither output gets a short pulse
     wait (!shift_clock && !core_clock && !test_clock);
@@ -158,7 +185,7 @@ module scan_mode_tb;
   // scan exit by instruction
   function automatic logic exit_pattern(int chain, int depth);
     for (int i = 0; i < LOW_CELLS; i++)
-      if (LOW_CHAIN[i] == chain && LOW_DEPTH[i] == depth)
+      if (low_chain(i) == chain && low_depth(i) == depth)
         return 1'b0;
     return 1'b1;
   endfunction
@@ -167,6 +194,7 @@ module scan_mode_tb;
     logic [3:0] captured;
     logic [31:0] status;
     int rise_cycle;
+    string rise_text;
     bit seen_low;
 
     // all ones but the acknowledge path, which would otherwise drop the
@@ -180,12 +208,14 @@ module scan_mode_tb;
     end
     scan_en = 0;
     scan_in = 0;
+    output_watch = 1;
     check(request_cell === 1'b1 && done_copy_cell === 1'b1 && low_cells === '0,
           $sformatf("last pattern loaded (start request %b, copy of done %b, acknowledge path %b)",
                     request_cell, done_copy_cell, low_cells));
 
     use_functional_clocks();
     release_macros(prefix);
+    watch_enables();
     check(macro_unknown == 0, $sformatf("macro enables known at %0d clock edges in scan mode", macro_edges));
     tap_ir(IR_BYPASS, captured);
     check(captured === 4'b0101, $sformatf("BYPASS loaded, instruction register captured %b", captured));
@@ -195,15 +225,18 @@ module scan_mode_tb;
     rise_cycle = -1;
     for (int cycle = 0; cycle < 4 * READY_CYCLES && rise_cycle < 0; cycle++) begin
       @(negedge clk_core);
-      if (spec_in_ready !== 1'b1)
+      if (spec_in_ready === 1'b0)
         seen_low = 1;
       else if (seen_low)
         rise_cycle = cycle;
     end
+    // if and else, because Icarus returns an empty string from a conditional operator on strings
+    if (rise_cycle >= 0)
+      rise_text = $sformatf("rose in cycle %0d", rise_cycle);
+    else
+      rise_text = "did not fall and rise";
     check(rise_cycle >= 0 && res_out_valid === 1'b0,
-          $sformatf("spec_in_ready %s after the exit, res_out_valid %b",
-                    rise_cycle >= 0 ? $sformatf("rose in cycle %0d", rise_cycle) : "did not fall and rise",
-                    res_out_valid));
+          $sformatf("spec_in_ready %s after the exit, res_out_valid %b", rise_text, res_out_valid));
     $display("%s: after the exit start request %b, copy of done %b", prefix, request_cell, done_copy_cell);
     mark_macro_checks();
 
@@ -229,7 +262,7 @@ module scan_mode_tb;
   bit residual_watch = 0;
 
   always @(negedge clk_core)
-    if (reset_watch && spec_in_ready !== 1'b1)
+    if (reset_watch && spec_in_ready === 1'b0)
       ready_low_seen = 1;
 
   // res_out_ready is tied high, so a beat valid at a falling edge leaves at the next rising edge
@@ -245,6 +278,7 @@ module scan_mode_tb;
   task automatic trst_shift();
     logic [31:0] state [CHAINS];
     int ready_cycle;
+    string ready_text;
     int accepted;
     bit taken;
     int wrong;
@@ -268,6 +302,7 @@ module scan_mode_tb;
     // clk_core edge after trst_n falls and a later shift edge reloads the core
     @(negedge tck);
     release_macros(prefix);
+    watch_enables();
     check(macro_unknown == 0, $sformatf("macro enables known at %0d clock edges in scan mode", macro_edges));
     trst_n = 0;
     reset_watch = 1;
@@ -284,6 +319,7 @@ module scan_mode_tb;
     scan_en = 0;
     scan_in = 0;
     residual_watch = 1;
+    output_watch = 1;
 
     ready_cycle = -1;
     for (int cycle = 0; cycle <= READY_CYCLES && ready_cycle < 0; cycle++) begin
@@ -294,9 +330,11 @@ module scan_mode_tb;
     end
     reset_watch = 0;
     check(ready_low_seen, "spec_in_ready low after trst_n");
-    check(ready_cycle >= 0, ready_cycle >= 0
-          ? $sformatf("spec_in_ready high in cycle %0d after the release of trst_n", ready_cycle)
-          : $sformatf("spec_in_ready high within %0d cycles after the release of trst_n", READY_CYCLES));
+    if (ready_cycle >= 0)
+      ready_text = $sformatf("spec_in_ready high in cycle %0d after the release of trst_n", ready_cycle);
+    else
+      ready_text = $sformatf("spec_in_ready high within %0d cycles after the release of trst_n", READY_CYCLES);
+    check(ready_cycle >= 0, ready_text);
     check(residuals == 0, $sformatf("%0d residual beats before the chirp", residuals));
     residuals = 0;
 
@@ -354,6 +392,7 @@ module scan_mode_tb;
     else
       $fatal(1, "scan_mode: unknown test %s", test_name);
 
+    check_unknowns();
     $display("%s: %0d passed, %0d failed", prefix, passed, failed);
     if (failed != 0)
       $fatal(1, "%s: FAIL", prefix);
