@@ -8,7 +8,8 @@ CHAINS ?= $(HANDOFF)/chains.json
 TAP_DESCRIPTION ?= $(HANDOFF)/tap.json
 MBIST_FAULT ?= u_lane1.u_coef3
 
-.PHONY: stitch tap-description chains-check scan-sim scan-exit-sim trst-shift-sim gate-sim mbist-gate-sim
+.PHONY: stitch tap-description chains-check scan-sim scan-exit-sim trst-shift-sim scan-exit-sim-4state \
+  trst-shift-sim-4state gate-sim mbist-gate-sim
 
 stitch: $(BUILD)/4_stitch.odb
 
@@ -34,6 +35,15 @@ scan-exit-sim:
 trst-shift-sim:
 	python3 tests/scan/run_scan_sim.py --test trst --netlist $(SCAN_NETLIST) --chains $(CHAINS) \
 	  --work $(DFT_WORK)/trst_shift_sim
+
+# the same tests in Icarus, where an unknown macro enable or output fails
+scan-exit-sim-4state:
+	python3 tests/scan/run_scan_sim.py --test exit --simulator icarus --netlist $(SCAN_NETLIST) --chains $(CHAINS) \
+	  --work $(DFT_WORK)/scan_exit_sim_4state
+
+trst-shift-sim-4state:
+	python3 tests/scan/run_scan_sim.py --test trst --simulator icarus --netlist $(SCAN_NETLIST) --chains $(CHAINS) \
+	  --work $(DFT_WORK)/trst_shift_sim_4state
 
 gate-sim:
 	python3 tests/gates/run_gate_sim.py reset --netlist $(GATE_NETLIST) --work $(DFT_WORK)/gate_sim
