@@ -156,6 +156,16 @@ the Verilator runs take the cells from Liberty.
    * - ``trst_n`` in mid-shift, then a chirp
      - ``make trst-shift-sim``
      - 256 residual beats for 256, none wrong
+   * - scan mode left by BYPASS, four-state (Icarus)
+     - ``make scan-exit-sim-4state``
+     - as in Verilator, no unknown output at 23,816 ``clk_core`` edges, no
+       unknown macro enable at 7,196 macro clock edges in scan mode and 34
+       after it, 8 of 8 checks, 71 s
+   * - ``trst_n`` in mid-shift, four-state (Icarus)
+     - ``make trst-shift-sim-4state``
+     - as in Verilator, no unknown output at 323 ``clk_core`` edges, no
+       unknown macro enable at 3,584 macro clock edges in scan mode and
+       2,104 after it, 9 of 9 checks, 102 s
    * - four-state run (Icarus): no control output unknown after reset
      - ``make gate-sim``
      - 211 ``clk_core`` edges checked, no unknown
@@ -166,7 +176,15 @@ the Verilator runs take the cells from Liberty.
 
 The scan-mode runs mark scan mode for the macro models from four
 ``clk_core`` cycles after SCAN is loaded until just before it is left, and
-fail on any macro access or unknown enable in that window.
+fail on any macro access or unknown enable in that window. The scan-exit
+and ``trst_n`` runs also fail on an unknown macro enable at any macro clock
+edge after that window, and on an unknown ``spec_in_ready`` or
+``res_out_valid``, or an unknown ``res_out_data`` or ``res_out_first``
+while ``res_out_valid`` is high, at a falling edge of ``clk_core``. The
+scan-exit run watches the outputs from the end of the chain load, the
+``trst_n`` run from the release of ``trst_n``. These checks can fail only
+in the four-state runs. The run times above are for the final netlist of
+r08, build included, with one Icarus process per run.
 
 Known gaps
 ----------
@@ -174,9 +192,12 @@ Known gaps
 * The hold-off of ``rst_core_n`` in scan mode is seen only in the
   gate-level scan simulations, because the RTL has no chains.
 * X checks cannot fail in Verilator's two-state simulation. The four-state
-  check and the shift run use Icarus. The scan-exit and ``trst_n`` runs
-  stay in Verilator, since Icarus does not take the testbench's unpacked
-  array parameters, so an unknown macro enable is not seen there.
+  check, the shift run and the ``-4state`` scan-exit and ``trst_n`` runs
+  use Icarus. ``make scan-exit-sim`` and ``make trst-shift-sim`` stay in
+  Verilator and do not see an unknown.
+* In the four-state scan-exit run ``res_out_valid`` stays low after the
+  exit, so ``res_out_data`` is checked for unknowns only in the cycles
+  between the end of the load and the exit.
 * ``scan_out`` is left out of the four-state check: each bit is a chain's
   last cell, mostly a data register without reset.
 * ``LANES`` = 1 is specified but not built, so it is not simulated.
@@ -241,6 +262,20 @@ outside the repository, and failed as shown.
      - the same netlist
      - ``unknown control output: spec_in_ready x res_out_valid x``, 211
        errors
+   * - four-state scan exit and ``trst_n`` runs
+     - r08's final netlist with port A enable of ``u_lane0.u_coef0`` tied
+       to ``1'bx``
+     - exit: ``enable unknown at 257``, ``macro enables unknown at 1 of 34
+       clock edges after scan mode: FAIL``, ``6 passed, 2 failed``.
+       ``trst_n``: ``enable unknown at 128``, ``macro enables unknown at
+       258 of 2104 clock edges after scan mode: FAIL``, 256 macro model
+       errors
+   * - four-state scan exit and ``trst_n`` runs
+     - r08's final netlist with the output buffer of ``res_out_data[5]``
+       driven by ``1'bx``
+     - exit: ``outputs unknown at 7 of 23816 clk_core edges: FAIL``.
+       ``trst_n``: ``outputs unknown at 256 of 323 clk_core edges: FAIL``,
+       ``256 residuals differ from the signal: FAIL``
    * - gate-level MBIST
      - TAP description with status bits 10 and 11 swapped
      - ``MBIST fail bits 00001000000000, expected 00010000000000``
@@ -263,3 +298,36 @@ outside the repository, and failed as shown.
    * - TAP description writer
      - MBIST_RUN opcode changed in a copy of the interface document
      - ``opcode 0110 in the interface document, 0100 in the package``
+
+The doctored netlists of the four-state runs were made from r08's final
+netlist and run with the chain description of r08, for example:
+
+.. code-block:: text
+
+   sed "346826s/\.A_MEN(net17569)/.A_MEN(1'bx)/" build/r08/6_final.v > build/sims/doctored/6_final_men_x.v
+   make scan-exit-sim-4state SCAN_NETLIST=build/sims/doctored/6_final_men_x.v \
+     CHAINS=build/r08/handoff/chains.json DFT_WORK=build/sims/doctored
+
+   scan_exit: macros watched to 5660000 ps, 7196 macro clock edges, enable unknown at 257
+   scan_exit: macro enables known at 7196 clock edges in scan mode: FAIL
+   scan_exit: macro enables unknown at 1 of 34 clock edges after scan mode: FAIL
+   scan_exit: 6 passed, 2 failed
+   scan_exit: icarus, build 9 s, run 63 s, log .../scan_exit_sim_4state/scan_exit.log
+   scan_exit: FAIL
+   make: *** [flow/dft.mk:41: scan-exit-sim-4state] Error 1
+
+The second copy replaces ``.A(net21916)`` of the output buffer
+``output21917`` (line 332455) with ``.A(1'bx)``. Its ``trst_n`` run
+printed:
+
+.. code-block:: text
+
+   scan_trst: unknown output at 3216780 ps: spec_in_ready 1, res_out_valid 1, res_out_first 1, res_out_data 7a249cf45cef6cX9
+   scan_trst: 256 residuals differ from the signal: FAIL
+   scan_trst: outputs unknown at 256 of 323 clk_core edges: FAIL
+   scan_trst: 7 passed, 2 failed
+   scan_trst: FAIL
+   make: *** [flow/dft.mk:45: trst-shift-sim-4state] Error 1
+
+A bench that Icarus cannot compile fails the run in the same way
+(``scan_exit: FAIL: icarus build failed``).
