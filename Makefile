@@ -156,7 +156,8 @@ $(BUILD)/6_final.png: $(STAMPS)/routed_picture.hash
 # on the final netlist
 # The own checks run whatever the command's verdict, and the target fails
 # at the end if the command or any of them failed.
-PROJECT_CHECKS := chains-check tap-description scan-sim scan-exit-sim trst-shift-sim gate-sim mbist-gate-sim \
+PROJECT_CHECKS := chains-check tap-description scan-sim scan-exit-sim trst-shift-sim scan-exit-sim-4state \
+  trst-shift-sim-4state gate-sim mbist-gate-sim \
   hold-share utilization ir-shift
 
 signoff: all final $(BUILD)/6_final.png views pd-reports
