@@ -59,7 +59,15 @@ if {$step eq "global"} {
   route_changes
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
+
+  # The removal merges nets outside the resizer, whose own incremental
+  # route then sees their old guides. Tracked by the router instead, they
+  # are routed again before the next estimate (GRT-0267 on a merged net,
+  # run r10).
+  global_route -start_incremental
   remove_buffer_chains
+  global_route -end_incremental -congestion_report_file $reports/6_grt_incremental.rpt
+  estimate_parasitics -global_routing
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
   route_changes
   repair_shift_hold global_routing
