@@ -60,10 +60,11 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 
-  # The removal merges nets outside the resizer, whose own incremental
-  # route then sees their old guides. Tracked by the router instead, they
-  # are routed again before the next estimate (GRT-0267 on a merged net,
-  # run r10).
+  # The removal merges nets, and an estimate from the global route then
+  # stops on a merged net's old guides (GRT-0267, run r10). The estimate
+  # is taken from placement while the chains go, and the router, which
+  # tracks the merged nets, routes them again before the next estimate.
+  estimate_parasitics -placement
   global_route -start_incremental
   remove_buffer_chains
   global_route -end_incremental -congestion_report_file $reports/6_grt_incremental.rpt
