@@ -6,7 +6,7 @@ PD_MODES := func shift
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := shift capture bist jtag
 
-.PHONY: views pd-reports layout-picture hold-share utilization ir-shift
+.PHONY: views views-check pd-reports layout-picture hold-share utilization ir-shift
 
 # timing after each stage, slow and fast corners
 pd-reports: $(foreach stage,5_cts 6_grt 6_route 6_final,$(foreach mode,$(PD_MODES),$(REPORTS)/$(stage)_$(mode).rpt))
@@ -22,18 +22,39 @@ $(eval $(call stage_report,6_route,extracted))
 $(eval $(call stage_report,6_final,extracted))
 
 # hand-off views, one corner and one mode a session
-views: $(HANDOFF)/keitele_tlc.lef
-
-$(HANDOFF)/keitele_tlc.lef: $(BUILD)/6_final.odb flow/scripts/views.tcl $(SDC)
-	mkdir -p $(HANDOFF)
+# The final database is only read, never built from here, and every view
+# is written again on each call. The sessions run one after another,
+# since each writes the same scaled copy of the extraction.
+views: $(TAP_DESCRIPTION)
+	mkdir -p $(HANDOFF) $(LOGS)
+	cp $(BUILD)/6_final.gds $(HANDOFF)/keitele_tlc.gds
 	for corner in $(VIEW_CORNERS); do \
 	  ( time VIEW_CORNER=$$corner SIGNOFF_MODE=func $(OPENROAD) flow/scripts/views.tcl ) 2>&1 \
 	    | tee $(LOGS)/views_$${corner}_func.log; \
 	done
 	for mode in $(VIEW_MODES); do \
-	  ( time VIEW_CORNER=slow SIGNOFF_MODE=$$mode $(OPENROAD) flow/scripts/views.tcl ) 2>&1 \
-	    | tee $(LOGS)/views_slow_$$mode.log; \
+	  for corner in slow fast; do \
+	    ( time VIEW_CORNER=$$corner SIGNOFF_MODE=$$mode $(OPENROAD) flow/scripts/views.tcl ) 2>&1 \
+	      | tee $(LOGS)/views_$${corner}_$$mode.log; \
+	  done; \
 	done
+	for mode in func $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    ( time VIEW_CORNER=$$corner SIGNOFF_MODE=$$mode $(OPENROAD) flow/scripts/timing_summary.tcl ) 2>&1 \
+	      | tee $(LOGS)/timing_$${corner}_$$mode.log; \
+	  done; \
+	  ( echo "keitele_tlc $$mode mode, final layout with extracted parasitics, slack in ns"; echo; \
+	    printf '%-6s %10s %10s\n' corner setup hold; \
+	    for corner in $(VIEW_CORNERS); do head -n 1 $(BUILD)/objects/keitele_tlc_timing_$${mode}_$$corner.rpt; done; \
+	    for corner in $(VIEW_CORNERS); do tail -n +2 $(BUILD)/objects/keitele_tlc_timing_$${mode}_$$corner.rpt; done \
+	  ) > $(HANDOFF)/keitele_tlc_$${mode}_timing.rpt; \
+	done
+	$(MAKE) --no-print-directory views-check
+
+# read-back of the hand-off set
+views-check:
+	( time $(PYTHON_EXE) scripts/check_views.py --build $(BUILD) --threads $(THREADS) ) 2>&1 \
+	  | tee $(LOGS)/check_views.log
 
 # own checks on the routed block
 # The database is only read, never built from here, so a missing one

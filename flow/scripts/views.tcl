@@ -4,7 +4,7 @@ set build $::env(BUILD_DIR)
 set corner $::env(VIEW_CORNER)
 set mode $::env(SIGNOFF_MODE)
 set handoff $build/handoff
-file mkdir $handoff
+file mkdir $handoff $build/objects
 
 # one corner a session
 # With several corners loaded, the fast view took the slow corner's
@@ -25,7 +25,11 @@ set design [[ord::get_db_block] getName]
 # parasitics
 source flow/scripts/parasitics.tcl
 read_extracted $build/6_final.odb $build/6_final.spef [list {} [dict get {slow 1.12 typ 1 fast 0.88} $corner]]
-file rename -force $build/6_final_only.spef $handoff/${design}_$corner.spef
+if {$mode eq "func"} {
+  file rename -force $build/6_final_only.spef $handoff/${design}_$corner.spef
+} else {
+  file delete $build/6_final_only.spef
+}
 
 # constraints
 # The views are written from a copy of the SDC without set_driving_cell,
@@ -36,22 +40,48 @@ set text [read $in]
 close $in
 regsub -all -line {^\s*set_driving_cell\M.*$} $text {} text
 set views_sdc $build/objects/${design}_views_$mode.sdc
-file mkdir [file dirname $views_sdc]
 set out [open $views_sdc w]
 puts -nonewline $out $text
 close $out
 read_sdc $views_sdc
 set_propagated_clock [all_clocks]
-
-# timing model and mode constraints
-if {$mode eq "func"} {
-  # write_timing_model counts source latency into the model
-  set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
-}
 if {$corner eq "slow"} {
   write_sdc -no_timestamp $handoff/${design}_$mode.sdc
 }
+
+# port groups that the mode times, for the read-back
+# Each bus and each single port is one group. An input group is listed
+# with the clocks that capture its setup and hold paths, an output group
+# with the clocks that launch it.
+set groups {}
+foreach port [get_ports *] {
+  dict lappend groups [regsub {\[\d+\]$} [get_name $port] {}] $port
+}
+set expected [open $build/objects/${design}_views_${mode}_${corner}_arcs.txt w]
+dict for {group ports} $groups {
+  set direction [get_property [lindex $ports 0] direction]
+  foreach clock [all_clocks] {
+    set clock_port [get_full_name [lindex [$clock sources] 0]]
+    if {$direction eq "input"} {
+      foreach {min_max check} {max setup min hold} {
+        foreach path_end [find_timing_paths -from $ports -to $clock -path_delay $min_max -group_path_count 1] {
+          if {![$path_end is_output_delay]} {
+            puts $expected "$group input $clock_port $check"
+            break
+          }
+        }
+      }
+    } elseif {[llength [find_timing_paths -from $clock -to $ports -path_delay max -group_path_count 1]]} {
+      puts $expected "$group output $clock_port clock_to_output"
+    }
+  }
+}
+close $expected
+
+# timing model
+# write_timing_model counts source latency into the model
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $handoff/${design}_${mode}_$corner.lib
 
 # abstract and netlist
 if {$corner eq "slow" && $mode eq "func"} {
