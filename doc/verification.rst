@@ -263,3 +263,15 @@ outside the repository, and failed as shown.
    * - TAP description writer
      - MBIST_RUN opcode changed in a copy of the interface document
      - ``opcode 0110 in the interface document, 0100 in the package``
+
+The read-back of the hand-off views (``make views-check``, the last step
+of ``make views``) compares the LEF and the GDS with the block's size and
+the netlist's ports, and loads each Liberty in OpenSTA, which must give a
+pin for every port and an arc for every port group that the mode times.
+It was run with ``$PYTHON_EXE scripts/check_views.py --build`` on a copy
+of the views in which the LEF had lost pin ``tdo`` and the fast func
+Liberty the clock-to-output arc from ``tck`` to ``tdo``. It exited with
+status 1 and printed ``check_views: FAIL LEF: no pin tdo``,
+``check_views: FAIL keitele_tlc_func_fast: no clock_to_output arc from
+tck to tdo`` and ``check_views: FAIL, 2 faults``. On the views written
+from the layout of run r08 it printed ``check_views: PASS``.

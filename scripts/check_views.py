@@ -205,6 +205,7 @@ def check_liberty(facts, build, ports):
         if kinds != {"input", "output"}:
             fail(name, f"timed port groups list only {sorted(kinds)}")
         covered = set()
+        found = 0
         for fields in expected:
             if len(fields) != 4 or fields[0] not in groups or fields[3] not in ROLES:
                 fail(name, f"unreadable line in {expected_file.name}: {' '.join(fields)}")
@@ -214,8 +215,10 @@ def check_liberty(facts, build, ports):
             if not any(origin == clock and target == group and role in ROLES[kind]
                        for origin, target, role in arcs[name]):
                 fail(name, f"no {kind} arc from {clock} to {group}")
+            else:
+                found += 1
         untimed = sorted(set(groups) - covered)
-        print(f"{name}: {len(pins[name])} pins, {len(arcs[name])} arcs, {len(expected)} expected arcs found, "
+        print(f"{name}: {len(pins[name])} pins, {found} of {len(expected)} timed port arcs, "
               f"untimed in {mode}: {' '.join(untimed) or 'none'}")
 
 

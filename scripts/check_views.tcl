@@ -5,7 +5,7 @@ set handoff $build/handoff
 foreach file $::env(VIEW_LIBS) {
   set name [file rootname [file tail $file]]
   if {[catch {read_liberty $file} message]} {
-    puts "readback: lib_error $name [string map {\n { }} $message]"
+    puts "readback: lib_error $name does not load ([string map {\n { }} $message])"
     continue
   }
   set library [sta::find_liberty $name]

@@ -81,6 +81,11 @@ close $expected
 # timing model
 # write_timing_model counts source latency into the model
 set_clock_latency -source 0 [all_clocks]
+
+# func, bist and jtag give the same model at each corner, since the case
+# analysis on the mode bits, which sets them apart, changes no path from
+# or to a port. Each mode is still written from its own session, so that
+# a later difference between them is not hidden.
 write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $handoff/${design}_${mode}_$corner.lib
 
 # abstract and netlist
