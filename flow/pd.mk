@@ -22,10 +22,11 @@ $(eval $(call stage_report,6_route,extracted))
 $(eval $(call stage_report,6_final,extracted))
 
 # hand-off views, one corner and one mode a session
-# The final database is only read, never built from here, and every view
-# is written again on each call. The sessions run one after another,
-# since each writes the same scaled copy of the extraction.
-views: $(TAP_DESCRIPTION)
+# The final database is only read, and every view is written again on
+# each call. Only when the same call builds the layout (final, signoff)
+# do the views wait for it. The sessions run one after another, since
+# each writes the same scaled copy of the extraction.
+views: $(TAP_DESCRIPTION) $(if $(filter final signoff,$(MAKECMDGOALS)),final)
 	mkdir -p $(HANDOFF) $(LOGS)
 	cp $(BUILD)/6_final.gds $(HANDOFF)/keitele_tlc.gds
 	for corner in $(VIEW_CORNERS); do \

@@ -145,6 +145,10 @@ def check_gds(path, ports, die, lef_pins):
     same_size("GDS", [box.width(), box.height()], die)
     if abs(box.left) > TOLERANCE_UM or abs(box.bottom) > TOLERANCE_UM:
         fail("GDS", f"origin at ({box.left}, {box.bottom})")
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if GDS_LAYERS.get(info.layer) == "TopMetal2" and not kdb.Region(top.begin_shapes_rec(index)).is_empty():
+            fail("GDS", f"shapes on TopMetal2 ({info})")
     labels = defaultdict(list)
     for index in layout.layer_indexes():
         info = layout.get_info(index)
@@ -270,6 +274,8 @@ def main():
     handoff = args.build / "handoff"
 
     present(handoff)
+    if not (handoff / f"{DESIGN}.v").is_file():
+        return report()
     ports = netlist_ports(handoff / f"{DESIGN}.v")
     facts = read_back(args.build, handoff, args.threads)
     die = [float(v) for v in facts["die"][0]]
@@ -279,10 +285,14 @@ def main():
     print(f"block {die[0]} x {die[1]} um, {len(ports)} ports in {len({group_of(p) for p in ports})} groups")
 
     lef_pins = check_lef(facts, ports, die)
-    check_gds(handoff / f"{DESIGN}.gds", ports, die, lef_pins)
+    if (handoff / f"{DESIGN}.gds").is_file():
+        check_gds(handoff / f"{DESIGN}.gds", ports, die, lef_pins)
     check_liberty(facts, args.build, ports)
     check_spef_sdc_timing(handoff)
+    return report()
 
+
+def report():
     for fault in faults:
         print(f"check_views: FAIL {fault}")
     if faults:
