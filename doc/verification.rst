@@ -268,10 +268,15 @@ The read-back of the hand-off views (``make views-check``, the last step
 of ``make views``) compares the LEF and the GDS with the block's size and
 the netlist's ports, and loads each Liberty in OpenSTA, which must give a
 pin for every port and an arc for every port group that the mode times.
+It also requires the mean clock-to-output of each mode's models to fall
+from the slow corner to the fast one.
 It was run with ``$PYTHON_EXE scripts/check_views.py --build`` on a copy
 of the views in which the LEF had lost pin ``tdo`` and the fast func
 Liberty the clock-to-output arc from ``tck`` to ``tdo``. It exited with
 status 1 and printed ``check_views: FAIL LEF: no pin tdo``,
 ``check_views: FAIL keitele_tlc_func_fast: no clock_to_output arc from
-tck to tdo`` and ``check_views: FAIL, 2 faults``. On the views written
-from the layout of run r08 it printed ``check_views: PASS``.
+tck to tdo`` and ``check_views: FAIL, 2 faults``. With the slow func
+model copied in as the fast one it printed ``mean clock-to-output not
+slowest at slow and fastest at fast: slow 3.492 ns, typ 2.232 ns, fast
+3.492 ns``. On the views written from the layout of run r08 it printed
+``check_views: PASS``.

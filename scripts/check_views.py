@@ -226,6 +226,37 @@ def check_liberty(facts, build, ports):
               f"untimed in {mode}: {' '.join(untimed) or 'none'}")
 
 
+def clock_to_output_ns(path):
+    text = path.read_text()
+    values = []
+    for block in re.findall(r"timing_type : (?:rising|falling)_edge;(.*?)\n      \}", text, re.S):
+        for table in re.findall(r"cell_(?:rise|fall)\(\w+\) \{.*?values\(\"([^\"]*)\"\)", block, re.S):
+            values += [float(v) for v in table.split(",")]
+    return sum(values) / len(values) if values else None
+
+
+# Each corner's model is written in its own session, because with several
+# corners loaded the fast model took the slow clock-to-output.
+def check_corner_order(handoff):
+    for mode in MODES:
+        corners = [corner for m, corner in LIBERTY if m == mode]
+        delays = {}
+        for corner in corners:
+            path = handoff / f"{DESIGN}_{mode}_{corner}.lib"
+            if path.is_file():
+                delays[corner] = clock_to_output_ns(path)
+        if len(delays) != len(corners) or None in delays.values():
+            fail(f"{DESIGN}_{mode}", "no clock-to-output tables to compare across corners")
+            continue
+        order = sorted(corners, key=lambda corner: -delays[corner])
+        if order != corners:
+            fail(f"{DESIGN}_{mode}", "mean clock-to-output not slowest at slow and fastest at fast: "
+                 + ", ".join(f"{corner} {delays[corner]:.3f} ns" for corner in corners))
+        else:
+            print(f"{DESIGN}_{mode}: mean clock-to-output "
+                  + ", ".join(f"{corner} {delays[corner]:.3f} ns" for corner in corners))
+
+
 def check_spef_sdc_timing(handoff):
     for corner in CORNERS:
         path = handoff / f"{DESIGN}_{corner}.spef"
@@ -288,6 +319,7 @@ def main():
     if (handoff / f"{DESIGN}.gds").is_file():
         check_gds(handoff / f"{DESIGN}.gds", ports, die, lef_pins)
     check_liberty(facts, args.build, ports)
+    check_corner_order(handoff)
     check_spef_sdc_timing(handoff)
     return report()
 
