@@ -105,3 +105,52 @@ reason = "scan flops replace plain ones after floorplan and the chains are stitc
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "sg13g2_dllrq_1 lockup latches where a scan chain passes between tck and clk_core flops, open while the launching clock is low"
+
+# deliberate test bugs for the own checks, planted in the layout folder's copy
+[[fault]]
+name = "cut_scan_chain"
+build = "python3 tests/faults/cut_scan_chain.py --netlist $layout/6_final.v --chains $layout/handoff/chains.json"
+command = "make scan-sim SCAN_NETLIST=$layout/6_final.v CHAINS=$layout/handoff/chains.json DFT_WORK=build/fault_checks"
+says = "15 passed, 1 failed"
+needs = ["$layout/6_final.v", "$layout/handoff/chains.json"]
+release = true
+
+[[fault]]
+name = "stuck_mbist_compare"
+build = "python3 tests/faults/stuck_mbist_compare.py --netlist $layout/6_final.v"
+command = "make mbist-gate-sim GATE_NETLIST=$layout/6_final.v HANDOFF=build/fault_checks DFT_WORK=build/fault_checks"
+says = "fail bits 00000000000000, expected 00001000000000"
+needs = ["$layout/6_final.v"]
+release = true
+
+[[fault]]
+name = "missing_lockup_latch"
+build = "python3 tests/faults/drop_lockup_latch.py $layout/handoff/chains.json"
+command = "python3 scripts/check_chains.py $layout/handoff/chains.json"
+says = "with 0 lockup latches"
+needs = ["$layout/handoff/chains.json"]
+release = true
+
+[[fault]]
+name = "long_scan_hop"
+build = "python3 tests/faults/long_scan_hop.py $layout/handoff/chains.json"
+command = "python3 scripts/check_chains.py $layout/handoff/chains.json"
+says = "FAIL: chain 9: hop of"
+needs = ["$layout/handoff/chains.json"]
+release = true
+
+[[fault]]
+name = "shrunk_outline"
+build = "FAULT_DB=$layout/6_final.odb openroad -exit -no_init -threads 1 tests/faults/shrink_outline.tcl"
+command = "make utilization FINAL_DB=$layout/6_final.odb CHECK_OUT=build/fault_checks THREADS=1"
+says = "utilization: FAIL utilization"
+needs = ["$layout/6_final.odb"]
+release = true
+
+[[fault]]
+name = "hold_cells_over_limit"
+build = "FAULT_DB=$layout/6_final.odb openroad -exit -no_init -threads 1 tests/faults/add_hold_cells.tcl"
+command = "make hold-share FINAL_DB=$layout/6_final.odb CHECK_OUT=build/fault_checks THREADS=1"
+says = "hold share: FAIL"
+needs = ["$layout/6_final.odb"]
+release = true
