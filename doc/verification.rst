@@ -312,12 +312,16 @@ the text that the entry gives.
      - ``make hold-share``
      - ``hold share: FAIL 13.41% of cell area, limit 10%``
 
-The faults were run on run r08's layout folder with only the faults group
-selected and the release setting taken out of a working copy of the
+The faults were first run on run r08's layout folder with only the faults
+group selected and the release setting taken out of a working copy of the
 configuration, since a release run cannot be narrowed to one group. All six
-were caught, in 505 s on four cores. The utilization check ran with the band
-of 52.5 to 53.5% set through its environment variables, and passed on the
-clean copy at 53.21%.
+were caught, in 505 s on four cores. A release run on the same folder, with
+every check, then caught all six again (``PASS faults 6 of 6 items passed,
+513 s``) and printed the same lines. Its verdict was ``SIGNOFF FAIL``
+because of the lock check alone: that copy of the configuration still
+included the limits file from before it was locked again. In both runs the
+utilization check was given the band of 52.5 to 53.5% through its
+environment variables, and it passed on the clean copy at 53.21%.
 
 The faults alter built files, not the flow, so they show that each check can
 fail, not that the flow would produce such a file. The stuck compare is
