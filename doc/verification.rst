@@ -317,9 +317,9 @@ group selected and the release setting taken out of a working copy of the
 configuration, since a release run cannot be narrowed to one group. All six
 were caught, in 505 s on four cores. A release run on the same folder, with
 every check, then caught all six again (``PASS faults 6 of 6 items passed,
-513 s``) and printed the same lines. Its verdict was ``SIGNOFF FAIL``
-because of the lock check alone: that copy of the configuration still
-included the limits file from before it was locked again. In both runs the
+513 s``) and printed the same lines. Its verdict was ``SIGNOFF FAIL``, from
+the lock check alone, because the limits file in that copy of the project
+was older than the locked one. In both runs the
 utilization check was given the band of 52.5 to 53.5% through its
 environment variables, and it passed on the clean copy at 53.21%.
 
