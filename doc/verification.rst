@@ -183,6 +183,72 @@ Known gaps
 * The MBIST wait before ``BIST_EN`` matters only when ``tck`` is close to
   the ``clk_core`` period, so one run uses 20 ns for both clocks.
 
+Planted faults
+--------------
+
+Six faults of the sign-off configuration plant a doctored input for one of
+the project's own checks in every release run. Each is a script in
+``tests/faults`` that alters one file of the layout folder in the run's own
+copy of the project. The check then runs on that copy, and the fault is
+caught when the same check passes on a clean copy and fails on the doctored
+one with the text that the entry gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - doctored input
+     - check
+     - what it printed on run r08
+   * - ``cut_scan_chain``
+     - scan input of chain 5, position 100
+       (``u_lane1.u_residual.carry_q_q[22]``) tied low in the final netlist
+     - ``make scan-sim``
+     - ``chain 5 ... 128 wrong ... 2492 wrong``, ``15 passed, 1 failed``
+   * - ``stuck_mbist_compare``
+     - compare enable of ``u_lane1.u_collar3`` (``compare[1]``) tied low
+       in the final netlist
+     - ``make mbist-gate-sim``
+     - clean run passed, then ``MBIST fail bits 00000000000000, expected
+       00001000000000``
+   * - ``missing_lockup_latch``
+     - ``scan_lockup_4_0`` left out of the chain description
+     - chain check
+     - ``chain 4: u_mbist.done$_DFFE_PN0P_ (clk_core) to
+       u_sync_error.stage1_q$_DFF_PN0_ (tck) with 0 lockup latches``
+   * - ``long_scan_hop``
+     - chain 9, position 100 described 400 um east of its place
+     - chain check
+     - ``chain 9: hop of 387.5 um``, ``chain 9: hop of 412.8 um``
+   * - ``shrunk_outline``
+     - die and core of the final database 4% smaller in each direction
+     - ``make utilization``
+     - ``FAIL utilization 57.74% outside 52.5 to 53.5%``, aspect ratio
+       1.603:1 passed
+   * - ``hold_cells_over_limit``
+     - 6,000 unplaced delay cells named ``hold900000`` and up added to the
+       final database
+     - ``make hold-share``
+     - ``hold share: FAIL 13.41% of cell area, limit 10%``
+
+The faults were first run on run r08's layout folder with only the faults
+group selected and the release setting taken out of a working copy of the
+configuration, since a release run cannot be narrowed to one group. All six
+were caught, in 505 s on four cores. A release run on the same folder, with
+every check, then caught all six again (``PASS faults 6 of 6 items passed,
+513 s``) and printed the same lines. Its verdict was ``SIGNOFF FAIL``, from
+the lock check alone, because the limits file in that copy of the project
+was older than the locked one. In both runs the
+utilization check was given the band of 52.5 to 53.5% through its
+environment variables, and it passed on the clean copy at 53.21%.
+
+The faults alter built files, not the flow, so they show that each check can
+fail, not that the flow would produce such a file. The stuck compare is
+planted only in the collar of the macro that ``mbist-gate-sim`` faults, and
+its expected text holds that macro's status bit. A script that no longer
+finds its cell or chain position stops with an error, and a fault whose
+build fails counts as not caught.
+
 Project checks seen failing
 ---------------------------
 
@@ -263,69 +329,3 @@ outside the repository, and failed as shown.
    * - TAP description writer
      - MBIST_RUN opcode changed in a copy of the interface document
      - ``opcode 0110 in the interface document, 0100 in the package``
-
-Planted faults
---------------
-
-Six faults of the sign-off configuration plant doctored inputs of this
-kind again in every release run. Each is a script in ``tests/faults`` that
-alters one file of the layout folder in the run's own copy of the project.
-The project's check then runs on that copy, and the fault is caught when
-the same check passes on a clean copy and fails on the doctored one with
-the text that the entry gives.
-
-.. list-table::
-   :header-rows: 1
-
-   * - fault
-     - doctored input
-     - check
-     - what it printed on run r08
-   * - ``cut_scan_chain``
-     - scan input of chain 5, position 100
-       (``u_lane1.u_residual.carry_q_q[22]``) tied low in the final netlist
-     - ``make scan-sim``
-     - ``chain 5 ... 128 wrong ... 2492 wrong``, ``15 passed, 1 failed``
-   * - ``stuck_mbist_compare``
-     - compare enable of ``u_lane1.u_collar3`` (``compare[1]``) tied low
-       in the final netlist
-     - ``make mbist-gate-sim``
-     - clean run passed, then ``MBIST fail bits 00000000000000, expected
-       00001000000000``
-   * - ``missing_lockup_latch``
-     - ``scan_lockup_4_0`` left out of the chain description
-     - chain check
-     - ``chain 4: u_mbist.done$_DFFE_PN0P_ (clk_core) to
-       u_sync_error.stage1_q$_DFF_PN0_ (tck) with 0 lockup latches``
-   * - ``long_scan_hop``
-     - chain 9, position 100 described 400 um east of its place
-     - chain check
-     - ``chain 9: hop of 387.5 um``, ``chain 9: hop of 412.8 um``
-   * - ``shrunk_outline``
-     - die and core of the final database 4% smaller in each direction
-     - ``make utilization``
-     - ``FAIL utilization 57.74% outside 52.5 to 53.5%``, aspect ratio
-       1.603:1 passed
-   * - ``hold_cells_over_limit``
-     - 6,000 unplaced delay cells named ``hold900000`` and up added to the
-       final database
-     - ``make hold-share``
-     - ``hold share: FAIL 13.41% of cell area, limit 10%``
-
-The faults were first run on run r08's layout folder with only the faults
-group selected and the release setting taken out of a working copy of the
-configuration, since a release run cannot be narrowed to one group. All six
-were caught, in 505 s on four cores. A release run on the same folder, with
-every check, then caught all six again (``PASS faults 6 of 6 items passed,
-513 s``) and printed the same lines. Its verdict was ``SIGNOFF FAIL``, from
-the lock check alone, because the limits file in that copy of the project
-was older than the locked one. In both runs the
-utilization check was given the band of 52.5 to 53.5% through its
-environment variables, and it passed on the clean copy at 53.21%.
-
-The faults alter built files, not the flow, so they show that each check can
-fail, not that the flow would produce such a file. The stuck compare is
-planted only in the collar of the macro that ``mbist-gate-sim`` faults, and
-its expected text holds that macro's status bit. A script that no longer
-finds its cell or chain position stops with an error, and a fault whose
-build fails counts as not caught.
