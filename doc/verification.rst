@@ -238,9 +238,9 @@ were caught, in 505 s on four cores. A release run on the same folder, with
 every check, then caught all six again (``PASS faults 6 of 6 items passed,
 513 s``) and printed the same lines. Its verdict was ``SIGNOFF FAIL``, from
 the lock check alone, because the limits file in that copy of the project
-was older than the locked one. In both runs the
-utilization check was given the band of 52.5 to 53.5% through its
-environment variables, and it passed on the clean copy at 53.21%.
+was older than the locked one. In both runs the utilization check was given
+the band of 52.5 to 53.5% through its environment variables, and it passed
+on the clean copy at 53.21%.
 
 The faults alter built files, not the flow, so they show that each check can
 fail, not that the flow would produce such a file. The stuck compare is
