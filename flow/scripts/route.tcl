@@ -60,14 +60,12 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 
-  # The removal merges nets, and an estimate from the global route then
-  # stops on a merged net's old guides (GRT-0267, run r10). The estimate
-  # is taken from placement while the chains go, and the router, which
-  # tracks the merged nets, routes them again before the next estimate.
+  # The removal merges nets, and the router's incremental update stopped
+  # on one of them (GRT-0267, run r10), so the estimate is taken from
+  # placement while the chains go and the whole block is routed again.
   estimate_parasitics -placement
-  global_route -start_incremental
   remove_buffer_chains
-  global_route -end_incremental -congestion_report_file $reports/6_grt_incremental.rpt
+  global_route -congestion_iterations 50 -congestion_report_file $reports/6_grt_rerouted.rpt
   estimate_parasitics -global_routing
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
   route_changes
