@@ -1,0 +1,81 @@
+r09 to r11: the frozen outline, fitted estimates and the global-route stop
+==========================================================================
+
+Runs r09 to r11 take the flow to the outline fixed at RTL freeze, 5,880
+sites by 466 rows (2,822.40 x 1,761.48 um, Floorplan and clocking,
+Outline). Run r09 kept the old wire estimates, r10 is the first clean
+``make signoff`` with the estimates fitted to the extraction
+(``runs/rc_fit.rst``), and r11 reran its global-route stage to find a
+cure for the stop that ended r10.
+
+r09: old estimates at the frozen outline
+----------------------------------------
+
+Run r09 (commit d38eff9, 8 threads) reused run r06's synthesis and ran
+floorplan to detailed routing. The floorplan stage first stopped on the
+supply taps, which the grid now places 3.78 um further north::
+
+    Error: pdn.tcl, 41 signoff/keitele_tlc.toml: VDD source at (479.48, 1785.94) on TopMetal1,
+    the grid puts it at (479.48, 1789.72); run 'make supply-taps'
+
+``make supply-taps`` wrote the ten new points into the configuration, and
+the stage passed. Placement gave 51.86% (655,624 um2 of cells) and 53.00%
+at the frozen area. Global routing had no overflow, started at -0.85 ns of
+estimated setup slack and ended with 2,628,942 um2 of design area. The
+run was stopped in detailed routing once r10 had started, since its
+estimates were the ones being replaced.
+
+r10: first clean run, stopped at global route
+---------------------------------------------
+
+Run r10 was ``make signoff THREADS=8`` on a clean clone of commit
+1f002fc, into an empty build folder. With the fitted estimates the placed
+design showed -0.587 ns (TNS -11.60 ns) at the slow corner, against
+r09's old estimate, and global routing started at -1.40 ns. Setup repair
+left -0.250 ns, and the removal of 117 chained rebuffer cells that
+follows it stopped the stage::
+
+    repair: 117 chained rebuffer cells removed
+    [ERROR GRT-0267] Net _36179_ has disconnected segments.
+    [WARNING EST-0165] Exception during parasitic update: GRT-0267.
+
+``_36179_`` is driven by a NAND gate and fed a rebuffer cell from the
+clock-tree stage's repair. Removing that chain merged it with the chain's
+output net, and the resizer's update from the global route then met the
+merged net's old guides. In r09 the same step removed 76 cells without
+this stop.
+
+r11: the global-route stage again
+---------------------------------
+
+Three versions of the stage were run on r10's ``5_cts.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - threads
+     - result
+   * - removal between ``global_route -start_incremental`` and
+       ``-end_incremental``, estimate from placement during the removal
+     - 8
+     - the same GRT-0267 on ``_36179_``, now from the router's own update
+   * - estimate from placement during the removal, then a full global
+       route of the block
+     - 8
+     - passed: 0 overflow, design area 2,637,112 um2, hold buffers 1.51%
+   * - no removal
+     - 6
+     - passed: design area 2,638,181 um2
+
+The second version keeps the removal, which r06 needed, and costs one more
+global route (about a minute). It went into ``flow/scripts/route.tcl``
+(commit a320a8f). Its database read, on the fitted estimate::
+
+    slow: setup WNS -0.273 ns, TNS -0.479 ns, 7 failing; hold WNS 0.082 ns
+    fast: setup WNS 1.759 ns; hold WNS 0.050 ns
+
+The estimate is now about 0.13 ns pessimistic on the worst paths
+(``runs/rc_fit.rst``), so these seven endpoints are expected to close in
+the two ECO rounds. Run r12 is the clean ``make signoff`` of commit
+a320a8f.
