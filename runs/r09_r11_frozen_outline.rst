@@ -39,11 +39,11 @@ follows it stopped the stage::
     [ERROR GRT-0267] Net _36179_ has disconnected segments.
     [WARNING EST-0165] Exception during parasitic update: GRT-0267.
 
-``_36179_`` is driven by a NAND gate and fed a rebuffer cell from the
-clock-tree stage's repair. Removing that chain merged it with the chain's
-output net, and the resizer's update from the global route then met the
-merged net's old guides. In r09 the same step removed 76 cells without
-this stop.
+In ``5_cts.odb``, ``_36179_`` runs from a NAND gate to an inverter and to
+``rebuffer23689``, a cell of the clock-tree stage's setup repair. The stop
+came in the first parasitic update from the global route after the
+removal. Whether the removal took ``rebuffer23689`` was not traced. In r09
+the same step removed 76 cells without this stop.
 
 r11: the global-route stage again
 ---------------------------------
