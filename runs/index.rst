@@ -95,3 +95,30 @@ A record of each run is in the file named in the first column.
      - 0
      - 0
      - 711,992
+   * - ``r09_r11_frozen_outline`` (r09)
+     - d38eff9
+     - detailed route, stopped by hand
+     - -0.85 (estimate at global route, before repair)
+     - not judged
+     - not judged
+     - 0
+     - not routed
+     - 706,099 at global route
+   * - ``r09_r11_frozen_outline`` (r10)
+     - 1f002fc
+     - global route, stopped on GRT-0267
+     - -0.250 (estimate, after setup repair)
+     - not judged
+     - not judged
+     - 0
+     - not routed
+     - not written
+   * - ``r09_r11_frozen_outline`` (r11)
+     - a320a8f
+     - global route
+     - -0.273 (estimate)
+     - -0.48 (estimate)
+     - +0.050 (estimate, fast)
+     - 0
+     - not routed
+     - 713,415
