@@ -1,104 +1,687 @@
-Integration notes
-=================
+Keitele-TLC integration
+=======================
 
-These notes are for the chip team that places ``keitele_tlc``. The
-block's ports and registers are specified in the interface document, and
-its floorplan, clock and grid in Floorplan and clocking.
+``keitele_tlc`` goes to the chip as a hard block. The chip team receives its
+layout, an abstract for placement and routing, the gate-level netlist with
+the scan chains stitched, Liberty timing models and constraints for each
+mode, parasitics for each corner, the timing reports of every mode, and
+descriptions of the scan chains and of the TAP. The ports and the TAP
+registers are specified in Keitele-TLC interface, and the macro rows, clock
+tree and power grid in Floorplan and clocking.
 
-Placement and pins
-------------------
+Hand-off files
+--------------
 
-The block is a rectangle with its core at 2,817.12 x 1,757.70 um and the
-die 2,846.88 x 1,787.94 um. The range FFT sits on the west side, where the
-spectrum pins are, and the CFAR detector on the east side. Lane 0's input
-bits and output bits are on the north half of their edges and lane 1's on
-the south half. ``clk_core`` and ``rst_core_n`` enter at the centre of the
-west edge. The TAP and scan pins are on the south edge below the west and
-east columns.
+``make views`` reads the final layout of a build folder and writes the set
+into ``$(BUILD)/handoff``. Its sessions only read ``6_final.odb``, so the
+views can be written again without rebuilding the layout. Every built file
+below comes from run r12 at commit a320a8f.
 
-Signal routing inside the block uses Metal1 to Metal5, and the grid uses
-Metal5 and TopMetal1. TopMetal2 is left to the chip.
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - written by
+     - run, commit
+   * - ``keitele_tlc.gds``
+     - layout, one top cell ``keitele_tlc``, nothing on TopMetal2
+     - ``make views``, a copy of ``6_final.gds``
+     - r12, a320a8f
+   * - ``keitele_tlc.lef``
+     - abstract with the outline, the signal pins, VDD and VSS on
+       TopMetal1, and obstructions on Metal1 to TopMetal1
+     - ``make views``, ``write_abstract_lef -bloat_occupied_layers`` in the
+       slow func session
+     - r12, a320a8f
+   * - ``keitele_tlc.v``
+     - netlist of the final layout with the stitched chains, lockup
+       latches, clock tree and repair buffers
+     - ``make views``, ``write_verilog`` in the slow func session
+     - r12, a320a8f
+   * - ``keitele_tlc_func_<corner>.lib``, corners slow, typ and fast
+     - timing model of func mode
+     - ``make views``, ``write_timing_model``
+     - r12, a320a8f
+   * - ``keitele_tlc_<mode>_<corner>.lib``, modes shift, capture, bist and
+       jtag, corners slow and fast
+     - timing model of the mode
+     - ``make views``, ``write_timing_model``
+     - r12, a320a8f
+   * - ``keitele_tlc_<corner>.spef``, corners slow, typ and fast
+     - parasitics of the final layout
+     - ``make views``, func sessions
+     - r12, a320a8f
+   * - ``keitele_tlc_<mode>.sdc``, modes func, shift, capture, bist and
+       jtag
+     - constraints of the mode without ``set_driving_cell``
+     - ``make views``, ``write_sdc`` in the slow session of the mode
+     - r12, a320a8f
+   * - ``keitele_tlc_<mode>_timing.rpt``, the same five modes
+     - worst setup and hold slack at slow, typ and fast, and the three
+       worst setup and hold paths at each corner
+     - ``make views``, ``flow/scripts/timing_summary.tcl``
+     - r12, a320a8f
+   * - ``chains.json``
+     - the 16 chains with their ports, length, flush cycles, lockup
+       latches and cells in order from ``scan_in`` (clock, edge and placed
+       position of each), and the cells kept out of every chain
+     - ``make stitch``, ``flow/scripts/scan_stitch.tcl`` after placement
+     - r12, a320a8f
+   * - ``tap.json``
+     - instruction register, opcodes, data registers and their bit maps,
+       with the macro instance of every fail bit
+     - ``make tap-description``, ``scripts/write_tap_description.py`` from
+       the interface document, ``rtl/tlc_pkg.sv`` and ``rtl/tlc_tap.sv``
+     - r12, a320a8f
+
+Each corner is written in a session of its own, because with several
+corners loaded the fast model took the slow corner's clock-to-output. The
+parasitics come from one extraction with the kit's OpenRCX rules, and each
+corner scales its capacitance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - macros
+     - capacitance
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - x 1.12
+   * - typ
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - x 1
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - x 0.88
+
+func, bist and jtag give the same model at each corner. The case analysis
+on the mode bits is all that sets these three modes apart, and it changes
+no path from or to a port. Each is still written from its own session, so
+that a later difference between them would show. shift has clocks of its
+own and ``scan_en`` high, and capture holds the scan mode bits.
+
+The hand-off SDC is written from a copy of the block's SDC with every
+``set_driving_cell`` removed. With a driving cell on the clock port, the
+model would count that driver into every arc, and the chip would read hold
+at the block's ports too optimistically. The chip's own drivers take its
+place. The timing reports are made with the sign-off SDC, driving cells
+included (``sg13g2_buf_4`` on every input), so they show the block as it
+was signed off. Source latency is set to zero before each model is
+written, since ``write_timing_model`` would count it into the model.
+
+``make views`` ends with ``make views-check``, which reads the set back
+and fails it on any of these:
+
+* a file missing or empty, or a JSON file that does not parse
+* a LEF or GDS outline other than the die, a netlist port without a pin,
+  a supply pin off TopMetal1, or a pin or shape on TopMetal2
+* a Liberty model that does not load, lacks a netlist pin, or lacks an arc
+  for a port group that its mode times
+* a mode whose mean clock-to-output does not fall from slow to fast
+* a SPEF without its corner's scale, or an SDC without both clocks
+* a timing report without a slack row and three paths per check for every
+  corner
+
+Outline and pins
+----------------
+
+The outline was fixed at RTL freeze (commit 8beeda7). Its derivation is in
+Floorplan and clocking, section Outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - core
+     - 2,822.40 x 1,761.48 um, 5,880 sites of 0.48 um by 466 rows of
+       3.78 um
+   * - die
+     - 2,852.16 x 1,791.72 um (5.110 mm2), origin at the south-west corner
+   * - margins
+     - 14.88 um (31 sites) east and west, 15.12 um (4 rows) north and south
+   * - macros
+     - twelve ``RM_IHPSG13_2P_512x32_c2_bm_bist`` of 685.49 x 219.77 um,
+       two ``RM_IHPSG13_2P_256x16_c2_bm_bist`` of 419.95 x 136.97 um
+
+The block expects the range FFT on its west side, where the spectrum pins
+are, and the CFAR detector on its east side. The regions below are those that
+``flow/scripts/floorplan.tcl`` gives the pin placer at the frozen outline,
+in die coordinates. Pins are placed in bit order within their region, and
+the LEF gives each pin's position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - region (um)
+   * - ``spec_in_data[63:0]`` (lane 0)
+     - west
+     - Metal3
+     - y 935.86 to 1,409.86
+   * - ``spec_in_valid``, ``spec_in_first``, ``spec_in_config``,
+       ``spec_in_ready``, ``clk_core``, ``rst_core_n``
+     - west
+     - Metal3
+     - y 855.86 to 935.86
+   * - ``spec_in_data[127:64]`` (lane 1)
+     - west
+     - Metal3
+     - y 381.86 to 855.86
+   * - ``res_out_data[31:0]`` (lane 0)
+     - east
+     - Metal3
+     - y 935.86 to 1,771.72
+   * - ``res_out_valid``, ``res_out_first``, ``res_out_ready``
+     - east
+     - Metal3
+     - y 855.86 to 935.86
+   * - ``res_out_data[63:32]`` (lane 1)
+     - east
+     - Metal3
+     - y 20.00 to 855.86
+   * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``scan_en``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - Metal2
+     - x 20.00 to 474.88
+   * - ``scan_in[15:8]``, ``scan_out[15:8]``
+     - south
+     - Metal2
+     - x 2,611.35 to 2,832.16
+
+The south pins sit below the west and east columns, because coefficient row
+S1 covers the rest of that edge. Signal routing inside the block uses
+Metal2 to Metal5, and Metal1 is taken by the cells and their rails. The grid
+uses Metal1 rails, narrow Metal4 straps under the TopMetal1 straps, Metal5
+and TopMetal1. The abstract obstructs Metal1 to TopMetal1 over the whole
+block, so chip wiring can cross it only on TopMetal2, which is left to the
+chip.
 
 Supply
 ------
 
-The block's supply pins are its TopMetal1 straps at the north and south
-edges. The chip must feed each rail at the five TopMetal2 taps for which
-the grid was sized, with a via stack onto the TopMetal1 strap under each.
+The block's supply pins are its TopMetal1 straps, 10 um wide, which run
+north and south over the full height. The chip must feed each rail at the
+five TopMetal2 taps for which the grid was sized, with a via stack onto the
+TopMetal1 strap under each. A tap lies 2 um inside the north or south die
+edge, on the centre line of the strap of its rail nearest to its sixth of
+the width.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - north edge, fraction of the width
-     - south edge, fraction of the width
+     - edge
+     - x (um)
+     - y (um)
+     - fraction of the width
    * - VDD
-     - 1/6, 1/2, 5/6
-     - 1/3, 2/3
+     - north
+     - 479.48
+     - 1,789.72
+     - 0.168 (1/6)
+   * - VDD
+     - north
+     - 1,439.48
+     - 1,789.72
+     - 0.505 (1/2)
+   * - VDD
+     - north
+     - 2,359.48
+     - 1,789.72
+     - 0.827 (5/6)
+   * - VDD
+     - south
+     - 959.48
+     - 2.00
+     - 0.336 (1/3)
+   * - VDD
+     - south
+     - 1,919.48
+     - 2.00
+     - 0.673 (2/3)
    * - VSS
-     - 1/3, 2/3
-     - 1/6, 1/2, 5/6
+     - north
+     - 939.48
+     - 1,789.72
+     - 0.329 (1/3)
+   * - VSS
+     - north
+     - 1,899.48
+     - 1,789.72
+     - 0.666 (2/3)
+   * - VSS
+     - south
+     - 459.48
+     - 2.00
+     - 0.161 (1/6)
+   * - VSS
+     - south
+     - 1,419.48
+     - 2.00
+     - 0.498 (1/2)
+   * - VSS
+     - south
+     - 2,379.48
+     - 2.00
+     - 0.834 (5/6)
+
+These are the sources of the sign-off IR check at commit a320a8f. They are
+generated, not chosen. The power grid stage writes the taps that its
+straps give and fails while the sign-off configuration names others, and
+``make supply-taps`` copies them into it.
 
 The static drop inside the block is held to 1.6% of the supply at
 full-rate power, which is 2% at 1.25 times that power. The drop of the
 chip's own grid up to these taps comes on top, so the chip's share of the
 supply budget must allow for both.
 
-Clocks and timing
------------------
-
-``clk_core`` runs at 117.5 MHz (8.51 ns). ``tck`` runs at up to 20 MHz
-and is asynchronous to ``clk_core`` in every mode but scan shift, where the
-tester drives both clocks in phase at 50 MHz.
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - interface
-     - budget outside the block
-   * - spectrum input and ``spec_in_ready``
-     - 3.4 ns of the period, input and output
-   * - residual output and ``res_out_ready``
-     - 5.5 ns of the period, input and output
-   * - TAP and scan pins
-     - half the period of their clock
+   * - clock
+     - modes
+     - period
+   * - ``clk_core``
+     - func, capture, bist, jtag
+     - 8.51 ns (117.5 MHz)
+   * - ``tck``
+     - func, capture, bist, jtag
+     - 50 ns (20 MHz) at most, asynchronous to ``clk_core``
+   * - ``clk_core`` and ``tck``
+     - shift
+     - 20 ns (50 MHz), driven in phase by the tester
+
+The SDC adds 0.25 ns of setup and 0.05 ns of hold uncertainty, and derates
+cell and net delays by 5% either way. Outside shift every crossing between
+the two clocks passes a two-flop synchronizer or is read only while a
+synchronized level holds it still, so the chip need not relate ``tck`` to
+``clk_core``.
+
+Port budgets
+------------
+
+Each port group may use the figure below outside the block, as input or
+output delay. The minimum delay is zero for every group. The budgets count
+from the mean clock arrival at the block's registers, and the registers on
+port paths sit within the sign-off skew window of that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - clock edge
+     - func, capture, bist, jtag (ns)
+     - shift (ns)
+   * - ``spec_in_valid``, ``spec_in_data``, ``spec_in_first``,
+       ``spec_in_config``
+     - in
+     - ``clk_core`` rise
+     - 3.4
+     - 8.0
+   * - ``spec_in_ready``
+     - out
+     - ``clk_core`` rise
+     - 3.4
+     - 8.0
+   * - ``res_out_valid``, ``res_out_data``, ``res_out_first``
+     - out
+     - ``clk_core`` rise
+     - 5.5
+     - 13.0
+   * - ``res_out_ready``
+     - in
+     - ``clk_core`` rise
+     - 5.5
+     - 13.0
+   * - ``tms``, ``tdi``
+     - in
+     - ``tck`` rise
+     - 25.0
+     - 10.0
    * - ``tdo``
-     - half a ``tck`` period, counted from the falling edge that launches it
+     - out
+     - ``tck`` fall
+     - 25.0
+     - 10.0
+   * - ``scan_en``, ``scan_in``
+     - in
+     - ``clk_core`` rise
+     - 4.255
+     - 10.0
+   * - ``scan_out``
+     - out
+     - ``clk_core`` rise
+     - 4.255
+     - 10.0
 
-``tdo`` changes on the falling edge of ``tck``, as IEEE 1149.1 requires,
-so its budget counts from that edge (``-clock_fall`` in the SDC). A device
-that samples ``tdo`` on the next rising edge has half a period for the
-board or chip wiring.
+In shift the stream budgets are 40% and 65% of the period, and the test
+pins have half the period of their clock in every mode. ``tdo`` changes on
+the falling edge of ``tck``, as IEEE 1149.1 requires, so its budget counts
+from that edge, and a device that samples ``tdo`` on the next rising edge
+has half a period for the wiring. ``scan_en`` is held by case analysis in
+every mode, so no path from it is timed there. Its budget is used by the
+flow's own mode, which leaves every test control free.
 
-The port budgets are measured from the mean clock arrival at the block's
-registers, and the registers on port paths sit within the sign-off skew
-window of that mean.
+Outputs are loaded with 0.010 pF, and ``tdo`` and ``scan_out`` with
+0.020 pF. ``rst_core_n`` and ``trst_n`` are bounded to 8.51 ns into the
+block in every mode, with their removal checks cut. The path from
+``trst_n`` to ``tdo`` is not timed, since the tester does not sample
+``tdo`` while it holds the TAP in reset.
 
 Resets
 ------
 
-``rst_core_n`` must be held low for at least 4 ``clk_core`` periods, and
-``trst_n`` for at least 2 ``tck`` periods. Both assert asynchronously.
-``rst_core_n`` releases through a two-flop synchronizer, and
-``spec_in_ready`` rises no earlier than the third ``clk_core`` edge after
-the release. Either reset may be applied alone.
+.. list-table::
+   :header-rows: 1
 
-Test
-----
+   * - reset
+     - minimum low
+     - assertion
+     - release
+   * - ``rst_core_n``
+     - 4 ``clk_core`` periods, with ``clk_core`` running
+     - asynchronous, clears every control register of the ``clk_core``
+       domain, the MBIST controller and its fail flags, and the TAP's
+       start request and copy of done
+     - through a two-flop synchronizer on ``clk_core``, and through one on
+       ``tck`` for the start request and copy of done, with
+       ``spec_in_ready`` rising no earlier than the third ``clk_core`` edge
+       after the release
+   * - ``trst_n``
+     - 2 ``tck`` periods
+     - asynchronous, puts the TAP in Test-Logic-Reset with IDCODE selected,
+       clears the mode register, the start request and the copy of done,
+       and takes ``tdo`` low at once
+     - with ``tms`` high the TAP stays in Test-Logic-Reset and the mode
+       bits stay low
 
-Scan mode is entered through the TAP (instruction SCAN), and the tester
-then keeps ``tms`` low. There are 16 chains from ``scan_in[i]`` to
-``scan_out[i]``. The hand-off chain description gives each chain's length,
-cell order, the clock domain of each cell and the lockup latches. The TAP
-description gives the instruction register, the opcodes and the data
-registers with their bit maps. Memory BIST is started and read through the
-TAP (MBIST_RUN, then MBIST_STATUS until done). ``scan_en`` must be tied
-low in mission mode, because it drives the scan multiplexers and the clock
-gates' test enables in every mode.
+The minimum of ``rst_core_n`` comes from the MBIST acknowledge, which
+follows the synchronized request, and which the reset clears, at the next
+edge. ``rst_core_n`` does not touch the TAP's state, instruction or mode.
+``trst_n`` does not reset the ``clk_core`` domain unless it ends scan mode.
+Either reset may be applied alone, and neither stream port accepts a
+transfer while the logic behind it is in reset.
 
-Hand-off files
---------------
+Modes
+-----
 
-``make views`` writes the GDS, the LEF abstract, Liberty for the slow,
-typical and fast corners, the netlist with scan, SPEF for each corner and
-the SDC for each mode into ``build/keitele_tlc/handoff``.
+The TAP's mode register selects the mode. Update-IR loads it at the rising
+edge of ``tck`` that leaves Update-IR, and the mode reaches ``clk_core``
+through two-flop synchronizers two ``clk_core`` edges later. Each mode has
+its own constraints, timing model and timing report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - instruction (opcode)
+     - ``scan_en``
+     - ``tms``
+   * - func
+     - IDCODE (``0001``, after ``trst_n``), BYPASS (``1111``) or any
+       opcode not listed
+     - low
+     - high, to stay in Test-Logic-Reset
+   * - shift
+     - SCAN (``0010``)
+     - high
+     - low, Run-Test/Idle
+   * - capture
+     - SCAN (``0010``)
+     - low
+     - low, Run-Test/Idle
+   * - bist
+     - MBIST_RUN (``0100``), MBIST_STATUS (``0101``)
+     - low
+     - through the IR and DR scans, low in Run-Test/Idle between them
+   * - jtag
+     - any
+     - low
+     - any path of the TAP controller
+
+Registers shift least significant bit first, and the instruction register
+captures ``0101``. ``tdo`` is low outside Shift-IR and Shift-DR, except in
+scan mode.
+
+Functional mode
+~~~~~~~~~~~~~~~
+
+After ``trst_n`` the TAP is in Test-Logic-Reset with IDCODE selected, and
+the block is in functional mode. ``scan_en`` must be tied low in mission
+mode, because it drives the scan multiplexers and the clock gates' test
+enables in every mode. IDCODE and BYPASS can be read at any time without
+leaving functional mode. IDCODE is ``0x14B54001``, with the manufacturer
+field zero, to be replaced at chip integration.
+
+The jtag mode is the TAP in use, in functional or BIST mode. Its SDC leaves
+the mode register and its ``clk_core`` synchronizers free, so that mode
+changes and the BIST handshake are timed.
+
+Scan
+~~~~
+
+Scan mode is entered as follows:
+
+#. Release ``trst_n`` with ``tms`` high, then take ``tms`` low so that the
+   TAP goes to Run-Test/Idle.
+#. Shift ``0010`` (SCAN) into the instruction register and go through
+   Update-IR back to Run-Test/Idle.
+#. Hold ``tms`` low from then on, so that the TAP stays in Run-Test/Idle
+   while ``tck`` runs for shift and capture.
+#. Once the mode has reached ``clk_core``, drive ``clk_core`` and ``tck``
+   in phase at 50 MHz with ``scan_en`` high to shift, and take ``scan_en``
+   low for the capture cycles.
+
+There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``. In scan mode
+the asynchronous resets of both domains are held off, the clock gates'
+test enables follow ``scan_en``, and the macros are neither read nor
+written, so their contents are kept. Lockup latches (``sg13g2_dllrq_1``)
+stand where a chain passes between ``tck`` and ``clk_core`` flops. The
+TAP's state, instruction and mode registers and the ``clk_core``
+synchronizer stages that hold the mode are in no chain. The ``tdo`` flop is
+a scan cell, so ``tdo`` follows its chain while ``scan_en`` is high.
+
+Scan mode is left in one of three ways:
+
+* By instruction. Take ``scan_en`` low, return both clocks to their
+  functional rates, and load BYPASS or any instruction but SCAN. At
+  Update-IR the ``clk_core`` domain is reset through its synchronizer,
+  which releases it two ``clk_core`` edges later, and the TAP's start
+  request and copy of done are cleared, because after scan they hold the
+  last pattern.
+* By ``trst_n``, which ends scan mode at once. ``scan_en`` must fall by the
+  release of ``trst_n``, because the core reset that the exit causes lasts
+  only until the second ``clk_core`` edge after ``trst_n`` falls, and a
+  later shift edge would load the core from the chains.
+* Through Test-Logic-Reset (``tms`` high for five ``tck`` edges), which
+  clears the mode register as ``trst_n`` does. ``scan_en`` must be low
+  before ``tms`` rises, as for the instruction exit.
+
+Both of the first two exits were simulated on run r08's final netlist
+(``make scan-exit-sim``, ``make trst-shift-sim``). ``spec_in_ready`` rose
+in the fourth ``clk_core`` cycle after the instruction exit and in the
+first cycle after the release of ``trst_n``.
+
+Memory BIST
+~~~~~~~~~~~
+
+A run is started and read through the TAP:
+
+#. Load MBIST_RUN (``0100``). BIST mode starts at Update-IR, and
+   ``spec_in_ready`` falls at most three ``clk_core`` edges later.
+#. Go through Capture-DR, Shift-DR and Update-DR of the 1-bit BYPASS
+   register. Update-DR raises the start request.
+#. Load MBIST_STATUS (``0101``), which keeps BIST mode, and read the 16-bit
+   status register, with ``tms`` low in Run-Test/Idle between reads, until
+   bit 0 (done) reads 1. The fail bits read zero while done is zero.
+#. Leave BIST mode by loading BYPASS or IDCODE, or by ``trst_n``.
+
+A run writes every word of every macro and clears all flags, so the
+canceller starts again at angle 0 with clear flags at the first chirp
+after it. Leaving BIST mode during a run abandons the run, and its done is
+never reported. The input reopens once the controller has held
+``BIST_EN`` low for a cycle, up to three cycles after an abandoned run,
+and spectrum beats are then dropped until the next ``spec_in_first``. An
+Update-DR of MBIST_RUN during a run is ignored. The rest of the cases are in
+Keitele-TLC interface, section Concurrent requests.
+
+MBIST run time
+~~~~~~~~~~~~~~
+
+The run is a March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
+up r0) over 512 addresses. A single operation takes one cycle and a read
+with its write two, so each address takes 10 cycles. The macros run in four
+groups in series, with the macros of a group in parallel. The 256-word
+power macros skip the upper half of the addresses, which does not shorten
+their groups. Before the march the controller waits 16 cycles for the
+writes of accepted beats to reach their macros, and ``BIST_EN`` is high
+for one cycle without an operation on each side of the march.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``clk_core`` cycles
+   * - wait after the start edge
+     - 16
+   * - lead cycle, ``BIST_EN`` high
+     - 1
+   * - March C-, 4 groups x 512 addresses x 10
+     - 20,480
+   * - trail cycle, ``BIST_EN`` high
+     - 1
+   * - done register
+     - 1
+   * - start edge to done
+     - 20,499
+
+At 8.51 ns this is 174.45 us. The request reaches the controller through
+two ``clk_core`` flops, so the start edge is the third ``clk_core`` edge
+after the ``tck`` edge that leaves Update-DR. Done returns through two
+``tck`` flops and sets the TAP's copy at the third ``tck`` edge.
+
+The figure is derived from ``rtl/tlc_mbist_ctrl.sv`` and was also
+measured. An RTL simulation at commit a320a8f, with ``clk_core`` at
+8.51 ns and ``tck`` at 50 ns, counted 20,499 ``clk_core`` edges from the
+start edge to done, and 174.65 us from the ``tck`` edge that enters
+Update-DR to the TAP's copy of done. The gate-level MBIST test on run
+r08's final netlist (``python3 tests/gates/run_gate_sim.py mbist``)
+reported done after 175.9 us and 29 status reads. That test reads the
+status every 121 ``tck`` periods (6.05 us), so it confirms the figure only
+to that step. No simulation of run r12's netlist was read.
+
+The last compare of a run lands two ``clk_core`` edges after done rises
+(edge 20,501 after the start edge in the same RTL simulation). The TAP
+takes the fail bits only while the synchronized done and its copy are
+high, at least two ``tck`` periods later, so the status is complete at any
+``tck`` up to 20 MHz.
+
+Status register
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - field
+     - macro instance
+     - row
+     - group
+   * - 0
+     - done
+     -
+     -
+     -
+   * - 1
+     - fail
+     - ``u_lane0.u_coef0.u_macro``
+     - N1
+     - 0
+   * - 2
+     - fail
+     - ``u_lane0.u_coef1.u_macro``
+     - N1
+     - 0
+   * - 3
+     - fail
+     - ``u_lane0.u_coef2.u_macro``
+     - N1
+     - 0
+   * - 4
+     - fail
+     - ``u_lane0.u_coef3.u_macro``
+     - N2
+     - 1
+   * - 5
+     - fail
+     - ``u_lane0.u_coef4.u_macro``
+     - N2
+     - 1
+   * - 6
+     - fail
+     - ``u_lane0.u_coef5.u_macro``
+     - N2
+     - 1
+   * - 7
+     - fail
+     - ``u_lane1.u_coef0.u_macro``
+     - S1
+     - 3
+   * - 8
+     - fail
+     - ``u_lane1.u_coef1.u_macro``
+     - S1
+     - 3
+   * - 9
+     - fail
+     - ``u_lane1.u_coef2.u_macro``
+     - S1
+     - 3
+   * - 10
+     - fail
+     - ``u_lane1.u_coef3.u_macro``
+     - S2
+     - 2
+   * - 11
+     - fail
+     - ``u_lane1.u_coef4.u_macro``
+     - S2
+     - 2
+   * - 12
+     - fail
+     - ``u_lane1.u_coef5.u_macro``
+     - S2
+     - 2
+   * - 13
+     - fail
+     - ``u_power0.u_ram.u_macro``
+     - west column
+     - 0
+   * - 14
+     - fail
+     - ``u_power1.u_ram.u_macro``
+     - west column
+     - 3
+   * - 15
+     - sticky alignment error
+     -
+     -
+     -
+
+``tap.json`` gives the same map. In run r08 the gate-level MBIST test with
+a stuck bit planted in ``u_lane1.u_coef3`` read status ``0401``, which is
+done and bit 10.
