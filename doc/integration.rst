@@ -409,9 +409,9 @@ Resets
      - with ``tms`` high the TAP stays in Test-Logic-Reset and the mode
        bits stay low
 
-The minimum of ``rst_core_n`` comes from the MBIST acknowledge, which
-follows the synchronized request, and which the reset clears, at the next
-edge. ``rst_core_n`` does not touch the TAP's state, instruction or mode.
+``rst_core_n`` needs its 4 periods with ``clk_core`` running because the
+MBIST acknowledge follows the synchronized request at the next edge, and
+the reset clears that request. ``rst_core_n`` does not touch the TAP's state, instruction or mode.
 ``trst_n`` does not reset the ``clk_core`` domain unless it ends scan mode.
 Either reset may be applied alone, and neither stream port accepts a
 transfer while the logic behind it is in reset.
@@ -536,7 +536,7 @@ after it. Leaving BIST mode during a run abandons the run, and its done is
 never reported. The input reopens once the controller has held
 ``BIST_EN`` low for a cycle, up to three cycles after an abandoned run,
 and spectrum beats are then dropped until the next ``spec_in_first``. An
-Update-DR of MBIST_RUN during a run is ignored. The rest of the cases are in
+Update-DR of MBIST_RUN during a run is ignored. The other cases are in
 Keitele-TLC interface, section Concurrent requests.
 
 MBIST run time
@@ -558,11 +558,11 @@ for one cycle without an operation on each side of the march.
      - ``clk_core`` cycles
    * - wait after the start edge
      - 16
-   * - lead cycle, ``BIST_EN`` high
+   * - cycle before the march, ``BIST_EN`` high
      - 1
    * - March C-, 4 groups x 512 addresses x 10
      - 20,480
-   * - trail cycle, ``BIST_EN`` high
+   * - cycle after the march, ``BIST_EN`` high
      - 1
    * - done register
      - 1
