@@ -12,36 +12,23 @@ proc footprint {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
 }
 
-# The router can stop with DRT-1010 on the off-grid access segments of an
-# untouched net at an SRAM pin or a port when it rips that net up. In runs
-# r05 and r06 every round named new nets at the SRAM pins and then at the
-# ports, so after the first such stop every net on a macro pin or a port
-# loses its wires. The nets it names lose theirs too, and the route is run
-# again.
-proc edge_nets {} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set names [$net getName] 1
-    }
-  }
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set names [$net getName] 1
-      }
-    }
-  }
-  return [dict keys $names]
-}
-
+# The router stops with DRT-1010 on the off-grid access segments of an
+# untouched net at an SRAM pin or a port when it reads that net's wires
+# back. In runs r05 and r06 the stops named nets at the SRAM pins and then
+# at the ports, and in r11 a second route after such a stop left 5,107
+# pins unreached (DRT-0206). So every net on a macro pin or a port loses
+# its wires ahead of each route and is routed again from its guides.
 proc route_eco {} {
   set options [list -output_drc $::reports/${::eco_name}_drc.rpt -verbose 1]
+  set cleared 0
+  foreach name [edge_nets] {
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: $cleared nets at macro pins and ports routed again"
   for {set attempt 0} {$attempt < 5} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$options} message]
@@ -55,11 +42,6 @@ proc route_eco {} {
     }
     if {![dict size $names]} {
       error $message
-    }
-    if {$attempt == 0} {
-      foreach name [edge_nets] {
-        dict set names $name 1
-      }
     }
     foreach name [dict keys $names] {
       set net [[ord::get_db_block] findNet $name]
