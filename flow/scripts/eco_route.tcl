@@ -18,6 +18,28 @@ proc footprint {inst} {
 # at the ports, and in r11 a second route after such a stop left 5,107
 # pins unreached (DRT-0206). So every net on a macro pin or a port loses
 # its wires ahead of each route and is routed again from its guides.
+proc edge_nets {} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set names [$net getName] 1
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set names [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
 proc route_eco {} {
   set options [list -output_drc $::reports/${::eco_name}_drc.rpt -verbose 1]
   set cleared 0
