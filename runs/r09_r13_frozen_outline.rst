@@ -1,4 +1,4 @@
-r09 to r11: the frozen outline, fitted estimates and the global-route stop
+r09 to r13: the frozen outline, fitted estimates, and two stops on the way
 ==========================================================================
 
 Runs r09 to r11 take the flow to the outline fixed at RTL freeze, 5,880
@@ -6,7 +6,8 @@ sites by 466 rows (2,822.40 x 1,761.48 um, Floorplan and clocking,
 Outline). Run r09 kept the old wire estimates, r10 is the first clean
 ``make signoff`` with the estimates fitted to the extraction
 (``runs/rc_fit.rst``), and r11 reran its global-route stage to find a
-cure for the stop that ended r10.
+cure for the stop that ended r10. Run r12, the second clean run, stopped
+in the first ECO round, and r13 was stopped by hand.
 
 r09: old estimates at the frozen outline
 ----------------------------------------
@@ -77,5 +78,36 @@ global route (about a minute). It went into ``flow/scripts/route.tcl``
 
 The estimate is now about 0.13 ns pessimistic on the worst paths
 (``runs/rc_fit.rst``), so these seven endpoints are expected to close in
-the two ECO rounds. Run r12 is the clean ``make signoff`` of commit
-a320a8f.
+the two ECO rounds.
+
+r12: second clean run, stopped in the first ECO round
+-----------------------------------------------------
+
+Run r12 was ``make signoff THREADS=8`` on a clean clone of commit a320a8f.
+Its stages up to the clock tree gave the same databases as r10, byte for
+byte, and its global route those of r11's second version. Detailed
+routing took 16 min 16 s with no violation. On the extraction the routed
+block read::
+
+    eco: setup 0.106 ns, hold -0.015 ns, 11 slew, capacitance or fanout violations
+
+The first ECO round repaired these on the estimates and routed 846 nets
+again. The router then stopped, as in r05 and r06, on off-grid access
+segments of untouched nets at the SRAM pins and ports::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(30.72, 0.42) end=(31.2, 0.84), layer Metal2 on net tdo
+
+84 such nets were named. The round's recovery, which clears the wires of
+all 4,565 nets at macro pins and ports and routes again in the same
+session, then left 5,107 pins unreached and stopped on DRT-0206
+(checkConnectivity). Run r11's second version, taken on to detailed
+routing at 6 threads, stopped in the same way. The cure is to clear those
+nets' wires ahead of every ECO route, so that the router never reads them
+back (commit 2d6c806, with the restored ``edge_nets`` of commit 2d771f6's
+slip).
+
+r13 was the clean run of commit 2d771f6. That commit had dropped the
+``edge_nets`` procedure with the comment above it, which a rerun of r12's
+ECO stage showed at once (``invalid command name "edge_nets"``), so r13
+was stopped in detailed routing. Run r14 is the clean ``make signoff`` of
+commit 2d6c806.
