@@ -47,8 +47,8 @@ $(eval $(call stamp,stitch,$(BUILD)/4_place.odb flow/scripts/open.tcl flow/scrip
 $(eval $(call stamp,cts,$(BUILD)/4_stitch.odb flow/scripts/open.tcl flow/scripts/rc.tcl flow/scripts/cts.tcl flow/scripts/repair.tcl $(SDC)))
 $(eval $(call stamp,grt,$(BUILD)/5_cts.odb flow/scripts/open.tcl flow/scripts/rc.tcl flow/scripts/route.tcl flow/scripts/repair.tcl $(SDC)))
 $(eval $(call stamp,route,$(BUILD)/6_grt.odb flow/scripts/open.tcl flow/scripts/rc.tcl flow/scripts/route.tcl flow/scripts/repair.tcl $(SDC)))
-$(eval $(call stamp,eco,$(BUILD)/6_route.odb flow/scripts/open.tcl flow/scripts/rc.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/repair.tcl $(SDC)))
-$(eval $(call stamp,eco2,$(BUILD)/6_eco.odb flow/scripts/open.tcl flow/scripts/rc.tcl flow/scripts/eco_targets.tcl flow/scripts/eco_route.tcl flow/scripts/repair.tcl $(SDC)))
+$(eval $(call stamp,eco,$(BUILD)/6_route.odb flow/scripts/open.tcl flow/scripts/rc.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/parasitics.tcl flow/scripts/extract.tcl flow/scripts/repair.tcl $(SDC)))
+$(eval $(call stamp,eco2,$(BUILD)/6_eco.odb flow/scripts/open.tcl flow/scripts/rc.tcl flow/scripts/eco_targets.tcl flow/scripts/eco_route.tcl flow/scripts/parasitics.tcl flow/scripts/extract.tcl flow/scripts/repair.tcl $(SDC)))
 $(eval $(call stamp,final,$(BUILD)/6_eco2.odb flow/scripts/open.tcl flow/scripts/rc.tcl flow/scripts/finish.tcl))
 $(eval $(call stamp,routed_picture,$(BUILD)/6_final.def flow/scripts/picture.py))
 
@@ -141,9 +141,11 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.hash
 	( time ROUTE_STEP=detailed $(OPENROAD) flow/scripts/route.tcl ) 2>&1 | tee $(LOGS)/6_route.log
 
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.hash
+	( time EXTRACT_DB=6_route $(OPENROAD) flow/scripts/extract.tcl ) 2>&1 | tee $(LOGS)/6_route_extract.log
 	( time $(OPENROAD) flow/scripts/eco.tcl ) 2>&1 | tee $(LOGS)/6_eco.log
 
 $(BUILD)/6_eco2.odb: $(STAMPS)/eco2.hash
+	( time EXTRACT_DB=6_eco $(OPENROAD) flow/scripts/extract.tcl ) 2>&1 | tee $(LOGS)/6_eco_extract.log
 	( time $(OPENROAD) flow/scripts/eco_targets.tcl ) 2>&1 | tee $(LOGS)/6_eco2.log
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(STAMPS)/final.hash

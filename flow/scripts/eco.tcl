@@ -16,6 +16,7 @@ set_max_transition 1.0 [current_design]
 
 # parasitics
 source flow/scripts/parasitics.tcl
+set ::routes_after_extraction 1
 read_extracted $build/6_route.odb $build/6_route.spef {slow 1.12 fast 0.88}
 
 # {setup, hold} worst slack and electrical violations

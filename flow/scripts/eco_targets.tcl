@@ -18,6 +18,7 @@ set_max_transition 1.0 [current_design]
 # macro output that drives too much, and a delay cell at a shift-mode hold
 # endpoint.
 source flow/scripts/parasitics.tcl
+set ::routes_after_extraction 1
 read_extracted $build/6_eco.odb $build/6_eco.spef {slow 1.12 fast 0.88}
 
 # The incremental global route starts ahead of the edits, so that it

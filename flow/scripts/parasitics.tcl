@@ -6,6 +6,13 @@
 # into the database, so the technology LEF's are put back first.
 proc read_extracted {odb spef scales} {
   if {![file exists $spef] || [file mtime $spef] < [file mtime $odb]} {
+    # Extraction rewrites the wires' encoding, and a detailed route in the
+    # same session then stopped on diagonal segments (DRT-1010) and left
+    # pins unreached (DRT-0206, run r12 and its ECO rerun). Sessions that route
+    # afterwards read an extraction made beforehand (flow/scripts/extract.tcl).
+    if {[info exists ::routes_after_extraction]} {
+      error "$spef is missing or older than $odb; extract it in a session of its own"
+    }
     set tech [ord::get_db_tech]
     set lef [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef]
     set text [read $lef]
