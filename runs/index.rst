@@ -95,7 +95,7 @@ A record of each run is in the file named in the first column.
      - 0
      - 0
      - 711,992
-   * - ``r09_r13_frozen_outline`` (r09)
+   * - ``r09_r14_frozen_outline`` (r09)
      - d38eff9
      - detailed route, stopped by hand
      - -0.85 (estimate at global route, before repair)
@@ -104,7 +104,7 @@ A record of each run is in the file named in the first column.
      - 0
      - not routed
      - 706,099 at global route
-   * - ``r09_r13_frozen_outline`` (r10)
+   * - ``r09_r14_frozen_outline`` (r10)
      - 1f002fc
      - global route, stopped on GRT-0267
      - -0.250 (estimate, after setup repair)
@@ -113,7 +113,7 @@ A record of each run is in the file named in the first column.
      - 0
      - not routed
      - not written
-   * - ``r09_r13_frozen_outline`` (r11)
+   * - ``r09_r14_frozen_outline`` (r11)
      - a320a8f
      - global route
      - -0.273 (estimate)
@@ -122,7 +122,7 @@ A record of each run is in the file named in the first column.
      - 0
      - not routed
      - 713,415
-   * - ``r09_r13_frozen_outline`` (r12)
+   * - ``r09_r14_frozen_outline`` (r12)
      - a320a8f
      - first ECO round, stopped on DRT-0206
      - +0.106 (extraction, before the ECO rounds)
@@ -131,8 +131,8 @@ A record of each run is in the file named in the first column.
      - 0
      - 0 after detailed routing
      - not written
-   * - ``r09_r13_frozen_outline`` (r13)
-     - 2d771f6
+   * - ``r09_r14_frozen_outline`` (r13, r14)
+     - 2d771f6, 2d6c806
      - detailed route, stopped by hand
      - not judged
      - not judged

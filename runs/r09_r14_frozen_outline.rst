@@ -1,4 +1,4 @@
-r09 to r13: the frozen outline, fitted estimates, and two stops on the way
+r09 to r14: the frozen outline, fitted estimates, and two stops on the way
 ==========================================================================
 
 Runs r09 to r11 take the flow to the outline fixed at RTL freeze, 5,880
@@ -7,7 +7,7 @@ Outline). Run r09 kept the old wire estimates, r10 is the first clean
 ``make signoff`` with the estimates fitted to the extraction
 (``runs/rc_fit.rst``), and r11 reran its global-route stage to find a
 cure for the stop that ended r10. Run r12, the second clean run, stopped
-in the first ECO round, and r13 was stopped by hand.
+in the first ECO round, and r13 and r14 were stopped by hand.
 
 r09: old estimates at the frozen outline
 ----------------------------------------
@@ -101,13 +101,38 @@ segments of untouched nets at the SRAM pins and ports::
 all 4,565 nets at macro pins and ports and routes again in the same
 session, then left 5,107 pins unreached and stopped on DRT-0206
 (checkConnectivity). Run r11's second version, taken on to detailed
-routing at 6 threads, stopped in the same way. The cure is to clear those
-nets' wires ahead of every ECO route, so that the router never reads them
-back (commit 2d6c806, with the restored ``edge_nets`` of commit 2d771f6's
-slip).
+routing at 6 threads, stopped in the same way.
 
-r13 was the clean run of commit 2d771f6. That commit had dropped the
-``edge_nets`` procedure with the comment above it, which a rerun of r12's
-ECO stage showed at once (``invalid command name "edge_nets"``), so r13
-was stopped in detailed routing. Run r14 is the clean ``make signoff`` of
-commit 2d6c806.
+r12's ECO stages were then run again on a copy of its folder, where
+``6_route.spef`` already existed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - first ECO round
+     - second ECO round
+   * - nets at macro pins and ports cleared ahead of every route (commit
+       2d6c806)
+     - passed, 13 min 36 s, three routes for antennas; the extraction was
+       read from the existing file
+     - stopped: the first route started at 321,991 violations and left
+       5,225 pins unreached (DRT-0206); the round had extracted
+       ``6_eco.odb`` in its own session
+   * - and the extraction in a session of its own ahead of each round
+       (commit 340cd1e)
+     - passed again, 25 min 46 s at 4 threads
+     - first route from 1,487 violations to 0
+
+So the stop comes from extracting in the session that then routes, not
+from the nets themselves: the extraction rewrites the encoding of the
+wires, and the router reads diagonal segments back (DRT-1010) or loses
+pins (DRT-0206). Both ECO stages now read an extraction made by
+``flow/scripts/extract.tcl`` in a session of its own, and
+``read_extracted`` refuses to extract where a route follows.
+
+Runs r13 and r14 were clean runs of commits 2d771f6 and 2d6c806, stopped
+by hand in detailed routing. Commit 2d771f6 had dropped the
+``edge_nets`` procedure with the comment above it (``invalid command
+name "edge_nets"``), and 2d6c806 still extracted in the routing session.
+Run r15 is the clean ``make signoff`` of commit 340cd1e.

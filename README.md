@@ -111,13 +111,17 @@ SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`).
 | `make ci` | the test command: testbench, coverage and mutants through `signoff`, synthesis, floorplan, scan replacement, power grid, placement, placed timing, the floorplan check, chain stitching, the chain check and `signoff run --early` |
 | `make` | synthesis to placement, placed timing, the layout picture and the floorplan check |
 | `make final` | clock tree, global and detailed routing, both ECO rounds, fill and the GDS |
-| `make views` | hand-off views: LEF, Liberty at slow, typical and fast (each written in a session of its own), netlist, SPEF, and the SDC of every mode |
-| `make signoff` | every stage to the GDS and the views, the full `signoff` run, then the project's own checks on the final netlist and layout |
+| `make views` | the hand-off set from the final layout (GDS, LEF, Liberty of every mode and corner each in a session of its own, netlist, SPEF, SDC, timing summaries), then its read-back |
+| `make views-check` | the read-back of the hand-off set alone |
+| `make signoff THREADS=8` | every stage to the GDS and the hand-off set, the full `signoff` run, then every project check on the final netlist and layout; fails at the end if any of them failed |
+| `make supply-taps` | copies the supply taps that the power grid stage derives into the sign-off configuration |
+| `make rc-compare` | estimated against extracted slack on the 50 worst paths, before and after the fitted wire values |
 | `make stitch` | chain stitching by location, and the chain description |
 | `make chains-check` | the chain check (count, lengths, hops, lockup latches, chain ends) |
 | `make scan-sim` | scan shift through every chain, scan mode entered through the TAP (`SCAN_NETLIST`, default the stitched netlist) |
 | `make scan-exit-sim` | chains loaded with ones, scan mode left by BYPASS, no MBIST run by itself |
 | `make trst-shift-sim` | `trst_n` in mid-shift, then a chirp whose residuals equal the signal |
+| `make scan-exit-sim-4state`, `make trst-shift-sim-4state` | the same two runs in four-state simulation (Icarus), failing on an unknown macro enable or output |
 | `make gate-sim` | four-state simulation (Icarus): no control output unknown after reset (`GATE_NETLIST`) |
 | `make mbist-gate-sim` | MBIST through the TAP on the netlist, passing and then failing on an injected fault |
 | `make hold-share` | hold-buffer area against 10% of the standard-cell area (`FINAL_DB`) |
