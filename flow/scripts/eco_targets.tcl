@@ -142,6 +142,27 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $slow_pins SRAM inputs and $loaded_pins macro outputs buffered at the pin"
 
+# hold
+# Any endpoint that the extraction puts within 0.02 ns of a hold miss gets
+# a delay cell at its pin. In run r15 a scan input missed by 2.7 ps at the
+# fast corner after the first round had repaired on estimates.
+set hold_pins {}
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0.02] {
+  set name [get_full_name [get_property $path endpoint]]
+  if {[string first / $name] >= 0} {
+    dict set hold_pins $name 1
+  }
+}
+foreach name [dict keys $hold_pins] {
+  set pin [get_pins $name]
+  lassign [pin_location $pin] x y
+  set buffer eco_hold_$added
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name $buffer
+  place_beside $buffer $x $y
+  incr added
+}
+puts "eco: [dict size $hold_pins] hold endpoints delayed"
+
 # shift hold
 # In shift mode both clocks run in phase and the crossings between them
 # are timed for hold. Only those crossings get delay cells here, since
