@@ -140,3 +140,12 @@ A record of each run is in the file named in the first column.
      - 0
      - not routed
      - not written
+   * - ``r15_clean_signoff``
+     - 340cd1e
+     - GDS, clean ``make signoff``, full sign-off run
+     - +0.088
+     - 0
+     - -0.003
+     - 0
+     - 0
+     - 716,800

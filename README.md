@@ -12,14 +12,18 @@ TAP.
 
 ![Routed block](doc/images/keitele_tlc_routed.png)
 
-The block is **not yet signed off**. `signoff run signoff/keitele_tlc.toml
--D layout=build/r08` ended SIGNOFF PASS, with 29 checks passed in all five
-modes at the slow, typical and fast corners and nothing pending, but run
-r08 was a layout built stage by stage: run r06's database with a second
-ECO round and fill run on a copy of it, at the outline sized before RTL
-freeze. The block is signed off when one `make signoff` from a clean
-checkout, into an empty build folder, gives SIGNOFF PASS at the outline
-fixed at RTL freeze and every project check passes on its database.
+The block is **not yet signed off**. The clean run of record, r15, is
+`make signoff THREADS=8` on a clean checkout of commit 340cd1e into an
+empty build folder, in one piece (2 h 10 min). The sign-off command ended
+SIGNOFF FAIL on one check: a hold miss of 2.7 ps at the fast corner on one
+scan input of the output FIFO, in every mode. Its other 29 checks passed,
+the die area goal and the record among them, and every project check
+passed on the final database. The miss stands in `signoff/pending`. The
+second ECO round now mends it (commit 42cfb5e), but no clean run of that
+commit has been made. The block is signed off when one `make signoff
+THREADS=8` from a clean checkout, into an empty build folder, gives
+SIGNOFF PASS and every project check passes. Run r08 passed the sign-off
+command on a layout built stage by stage at the earlier outline.
 
 ## RTL freeze
 
@@ -40,61 +44,61 @@ report, a review or a failing test.
 
 ## Targets and results
 
-Slack is from the sign-off run on the extracted layout with 5% OCV and the
-specification's uncertainty. Each figure names the run record in `runs/`
-and the commit that made it. Run r08 is run r06's layout (commit abce7af)
-with the second ECO round of commit 2d64c3e, judged by `signoff run
-signoff/keitele_tlc.toml -D layout=build/r08 --record` on commit 2d64c3e.
+Figures are from the clean run r15 (commit 340cd1e) and its sign-off run,
+on the extracted layout with 5% OCV and the specification's uncertainty,
+unless a row names another source.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core period | 8.51 ns, setup met at slow | met, +0.107 ns at slow in func, capture, bist and jtag | r08, 2d64c3e |
-| hold | met at every corner | met, +0.008 ns worst (fast, func) | r08, 2d64c3e |
-| shift at 50 MHz | met | met, setup +4.460 ns at slow, hold +0.030 ns at fast | r08, 2d64c3e |
-| chirp time | 256 cycles | 256 cycles (`FIGURE chirp_cycles`) | testbench `workload`, 2d64c3e |
-| latency | at most 8 cycles | 6 cycles (`FIGURE latency_cycles`) | testbench `workload`, 2d64c3e |
-| cells | 31,000 planned, 62,000 ceiling | 44,929 at synthesis; 37,984 by unit, 36,892 without buffers | r06, abce7af |
-| utilization | 53% | 53.21% after routing (52% placed) | r08, 2d64c3e |
-| outline | about 1.6:1 | core 2,817.12 x 1,757.70 um (1.603:1) | r08, 2d64c3e |
-| scan chains | 16, lengths within 2 | 16, 256 to 257 cells | r06, abce7af |
-| scan hop | at most 150 um | 140.6 um | r06, abce7af |
-| lockup latches | at every change of clock domain | 8 | r06, abce7af |
-| hold buffers | under 10% of cell area | 1.48% (644 cells, 10,509 um2) | r08, 2d64c3e |
-| static IR drop, workload window | 1.6% | 0.64% on VDD, 0.69% on VSS (80.2 mW) | r08, 2d64c3e |
-| static IR drop, scan shift | 2% | 0.29% on VDD, 0.29% on VSS (36.0 mW at slow) | r08, 2d64c3e |
-| clock pin slew, typical | 150 ps | 85.5 ps | r08, 2d64c3e |
-| DRC | clean | clean (3 of 3 items, 862 rules) | r08, 2d64c3e |
-| LVS | clean | clean (11 of 11 items) | r08, 2d64c3e |
-| routing | no violation | no open, short or rule violation; no antenna violation | r08, 2d64c3e |
-| coverage | 90% of lines and branches | 100% lines, 100% branches | signoff coverage, 2d64c3e |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff mutants, 2d64c3e |
+| clk_core period | 8.51 ns, setup met at slow | met, +0.088 ns at slow in func, capture, bist and jtag | r15, 340cd1e |
+| hold | met at every corner | **missed**, -0.0027 ns at fast on one endpoint in every mode; +0.052 ns at typ, +0.100 ns at slow | r15, 340cd1e |
+| shift at 50 MHz | met | setup +4.737 ns at slow; hold -0.0027 ns at fast (the same endpoint) | r15, 340cd1e |
+| chirp time | 256 cycles | 256 cycles (`FIGURE chirp_cycles`) | testbench `workload`, r15 |
+| latency | at most 8 cycles | 6 cycles (`FIGURE latency_cycles`) | testbench `workload`, r15 |
+| cells | 31,000 planned, 62,000 ceiling | 44,929 at synthesis; 37,984 by unit, 36,892 without buffers | r15; by unit r06 |
+| utilization | 53% | 53.09% after routing (51.87% placed, 53.00% at the frozen area) | r15, 340cd1e |
+| outline | about 1.6:1, fixed at RTL freeze | core 2,822.40 x 1,761.48 um (1.602:1), die 2,852.16 x 1,791.72 um (5,110,272 um2, goal 5,097,000 to 5,123,000) | r15, 340cd1e |
+| scan chains | 16, lengths within 2 | 16, 256 to 257 cells | r15, 340cd1e |
+| scan hop | at most 150 um | 136.1 um | r15, 340cd1e |
+| lockup latches | at every change of clock domain | 8 | r15, 340cd1e |
+| hold buffers | under 10% of cell area | 1.72% (746 cells, 12,307 um2) | r15, 340cd1e |
+| static IR drop, workload window | 1.6% | 0.69% (7.49 mV, 79.2 mW) | r15, 340cd1e |
+| static IR drop, scan shift | 2% | 0.32% on VDD, 0.25% on VSS | r15, 340cd1e |
+| clock pin slew, typical | 150 ps | 113.7 ps | r15, 340cd1e |
+| DRC | clean | clean (3 of 3 items) | r15, 340cd1e |
+| LVS | clean | clean (11 of 11 items) | r15, 340cd1e |
+| routing | no violation | no open, short or rule violation; no antenna violation | r15, 340cd1e |
+| coverage | 90% of lines and branches | 100% lines, 100% branches | r15, 340cd1e |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r15, 340cd1e |
 
-Slack in run r08 by mode and corner, in ns:
+Slack in run r15 by mode and corner, in ns:
 
 | mode | setup slow | setup typ | setup fast | hold slow | hold typ | hold fast |
 |---|---|---|---|---|---|---|
-| func | +0.107 | +1.351 | +1.858 | +0.120 | +0.047 | +0.008 |
-| shift | +4.460 | +5.341 | +5.848 | +0.242 | +0.106 | +0.030 |
-| capture | +0.107 | +1.351 | +1.858 | +0.242 | +0.106 | +0.030 |
-| bist | +0.107 | +1.351 | +1.858 | +0.120 | +0.047 | +0.008 |
-| jtag | +0.107 | +1.351 | +1.858 | +0.120 | +0.047 | +0.008 |
+| func | +0.088 | +1.525 | +1.962 | +0.100 | +0.052 | -0.003 |
+| shift | +4.737 | +5.515 | +5.952 | +0.113 | +0.077 | -0.003 |
+| capture | +0.088 | +1.525 | +1.962 | +0.113 | +0.077 | -0.003 |
+| bist | +0.088 | +1.525 | +1.962 | +0.100 | +0.052 | -0.003 |
+| jtag | +0.088 | +1.525 | +1.962 | +0.100 | +0.052 | -0.003 |
 
 ## Status
 
 Closed: the specification and interface, the reference model and the
-self-checking testbench (12 runs, all passing on the RTL, the synthesized
-netlist and the final netlist), the RTL at full size, the constraints for
-the five modes, synthesis, the floorplan, scan replacement, the power
-grid, placement, chain stitching with the chain and TAP descriptions, the
-clock tree, routing, both ECO rounds, fill, GDS and the hand-off views.
-`signoff/pending` is empty.
+self-checking testbench, the RTL at full size, the constraints for the five
+modes, synthesis, the outline fixed at RTL freeze, scan replacement, the
+power grid, placement, chain stitching with the chain and TAP
+descriptions, the clock tree, routing, both ECO rounds, fill, GDS, the
+hand-off set with its read-back, and wire estimates fitted to the
+extraction (`runs/rc_fit.rst`).
 
-Open: the project's utilization check fails by 0.21 points at routing
-(53.21% against its 53.0% bound), since the outline was sized before the
-final cell area was known; the outline above is the figure for the next
-floorplan. The r08 layout was built stage by stage (run r06's stages, then
-the second ECO round and fill by hand with the committed scripts), and
-`make signoff` has not yet been run in one piece from a clean checkout.
+Open:
+- the 2.7 ps hold miss of run r15 (`signoff/pending`), and a clean `make
+  signoff` of the commit that mends it;
+- the margins of run r08 (+0.107 ns setup at slow, +0.008 ns hold at
+  fast) were not kept in r15;
+- release 1.0: `signoff run --release` needs SIGNOFF PASS first. The
+  planted faults for the project checks are listed in
+  `signoff/keitele_tlc.toml` and were caught on run r08's layout.
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -139,17 +143,18 @@ These checks are the project's own and cover what `signoff` does not
 measure. Each was seen to fail once on a doctored input
 (`doc/verification.rst`).
 
-| check | script | run r08 |
+| check | script | run r15 |
 |---|---|---|
-| floorplan: utilization, keep-outs, pin sides, macro rows and orientation, routing layers, IR tap positions | `scripts/check_floorplan.tcl` | pass (placement) |
+| floorplan: utilization of the outline and of the placed design, aspect, keep-outs, pin sides, macro rows and orientation, routing layers | `scripts/check_floorplan.tcl` | pass (placement) |
 | scan chains: count, balance, hops, lockup latches, chain ends | `scripts/check_chains.py` | pass |
 | scan shift through every chain on the final netlist, no macro access in scan mode | `tests/scan/run_scan_sim.py` | pass |
-| scan exit by BYPASS and `trst_n` in mid-shift on the final netlist | `tests/scan/run_scan_sim.py --test exit`, `--test trst` | pass |
+| scan exit by BYPASS and `trst_n` in mid-shift on the final netlist, two-state and four-state | `tests/scan/run_scan_sim.py --test exit`, `--test trst` | pass, both simulators |
 | control outputs known after reset, final netlist | `tests/gates/run_gate_sim.py reset` | pass |
 | MBIST through the TAP on the final netlist | `tests/gates/run_gate_sim.py mbist` | pass, and fails on the injected fault |
-| hold-buffer share | `scripts/check_hold_share.tcl` | pass, 1.48% |
-| utilization and aspect ratio | `scripts/check_utilization.tcl` | fail, 53.21% against 53.0%; aspect 1.603:1 passes |
-| IR drop at scan-shift activity | `scripts/check_ir_shift.tcl` | pass, 0.29% |
+| hold-buffer share | `scripts/check_hold_share.tcl` | pass, 1.72% |
+| utilization and aspect ratio, 52.5% to 53.5% | `scripts/check_utilization.tcl` | pass, 53.09%, 1.602:1 |
+| IR drop at scan-shift activity | `scripts/check_ir_shift.tcl` | pass, 0.32% |
+| hand-off set read back | `scripts/check_views.py` | pass |
 
 ## Documents
 
