@@ -149,3 +149,12 @@ A record of each run is in the file named in the first column.
      - 0
      - 0
      - 716,800
+   * - ``r15_clean_signoff`` (second round rerun)
+     - 42cfb5e, on a copy of r15
+     - GDS, timing group of the sign-off run only
+     - +0.162
+     - 0
+     - +0.024
+     - 0
+     - not run
+     - not measured

@@ -152,6 +152,49 @@ the second round, which reads the extraction, mended only the shift-mode
 crossings. The scan path into ``u_output.g_store[2].entry_q[19]`` was
 within the estimate's margin and 2.7 ps short on the extraction. The
 second round now gives a delay cell to every endpoint within 0.02 ns of a
-hold miss on the extraction (commit 42cfb5e). That round was run again on
-a copy of r15's folder; a clean ``make signoff`` of that commit has not
-been run, so the miss stays in ``signoff/pending``.
+hold miss on the extraction (commit 42cfb5e).
+
+That round, and fill, were run again on a copy of r15's folder at 6
+threads (``make final`` of commit 42cfb5e, which redid only the second
+round and fill). The round delayed one hold endpoint and one shift-mode
+crossing, and routed clean. ``signoff run ... --only timing`` on that
+layout passed slack (99 of 99), electrical, clocks and the rest of the
+timing group::
+
+    PASS  slack        99 of 99 items passed, 85 s
+
+.. list-table:: worst slack after the rerun of the second round, ns
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup typ
+     - setup fast
+     - hold slow
+     - hold typ
+     - hold fast
+   * - func, bist, jtag
+     - +0.162
+     - +1.525
+     - +1.962
+     - +0.100
+     - +0.052
+     - +0.024
+   * - shift
+     - +4.737
+     - +5.515
+     - +5.952
+     - +0.113
+     - +0.078
+     - +0.024
+   * - capture
+     - +0.162
+     - +1.525
+     - +1.962
+     - +0.113
+     - +0.078
+     - +0.024
+
+Only the timing group was run on it, and not from a clean checkout, so
+the miss stays in ``signoff/pending`` until a clean ``make signoff`` of
+commit 42cfb5e or later passes.

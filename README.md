@@ -19,7 +19,9 @@ SIGNOFF FAIL on one check: a hold miss of 2.7 ps at the fast corner on one
 scan input of the output FIFO, in every mode. Its other 29 checks passed,
 the die area goal and the record among them, and every project check
 passed on the final database. The miss stands in `signoff/pending`. The
-second ECO round now mends it (commit 42cfb5e), but no clean run of that
+second ECO round now mends it (commit 42cfb5e): rerun on a copy of r15's
+folder, it gave setup +0.162 ns at slow and hold +0.024 ns at fast, with
+the timing group of the sign-off command passing. No clean run of that
 commit has been made. The block is signed off when one `make signoff
 THREADS=8` from a clean checkout, into an empty build folder, gives
 SIGNOFF PASS and every project check passes. Run r08 passed the sign-off
