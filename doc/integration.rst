@@ -15,9 +15,9 @@ Hand-off files
 ``make views`` reads the final layout of a build folder and writes the set
 into ``$(BUILD)/handoff``. Its sessions only read ``6_final.odb``, so the
 views can be written again without rebuilding the layout. Every built file
-below comes from run r15 at commit 340cd1e, whose sign-off run failed on
-one 2.7 ps hold miss (see the README), so the set is that of the best
-routed database, not of a signed-off one.
+below comes from run r17 at commit 447b22a, the sign-off run of release
+1.0 (``make signoff THREADS=8`` from a clean checkout, SIGNOFF PASS, see
+Keitele-TLC release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -29,53 +29,53 @@ routed database, not of a signed-off one.
    * - ``keitele_tlc.gds``
      - layout, one top cell ``keitele_tlc``, nothing on TopMetal2
      - ``make views``, a copy of ``6_final.gds``
-     - r15, 340cd1e
+     - r17, 447b22a
    * - ``keitele_tlc.lef``
      - abstract with the outline, the signal pins, VDD and VSS on
        TopMetal1, and obstructions on Metal1 to TopMetal1
      - ``make views``, ``write_abstract_lef -bloat_occupied_layers`` in the
        slow func session
-     - r15, 340cd1e
+     - r17, 447b22a
    * - ``keitele_tlc.v``
      - netlist of the final layout with the stitched chains, lockup
        latches, clock tree and repair buffers
      - ``make views``, ``write_verilog`` in the slow func session
-     - r15, 340cd1e
+     - r17, 447b22a
    * - ``keitele_tlc_func_<corner>.lib``, corners slow, typ and fast
      - timing model of func mode
      - ``make views``, ``write_timing_model``
-     - r15, 340cd1e
+     - r17, 447b22a
    * - ``keitele_tlc_<mode>_<corner>.lib``, modes shift, capture, bist and
        jtag, corners slow and fast
      - timing model of the mode
      - ``make views``, ``write_timing_model``
-     - r15, 340cd1e
+     - r17, 447b22a
    * - ``keitele_tlc_<corner>.spef``, corners slow, typ and fast
      - parasitics of the final layout
      - ``make views``, func sessions
-     - r15, 340cd1e
+     - r17, 447b22a
    * - ``keitele_tlc_<mode>.sdc``, modes func, shift, capture, bist and
        jtag
      - constraints of the mode without ``set_driving_cell``
      - ``make views``, ``write_sdc`` in the slow session of the mode
-     - r15, 340cd1e
+     - r17, 447b22a
    * - ``keitele_tlc_<mode>_timing.rpt``, the same five modes
      - worst setup and hold slack at slow, typ and fast, and the three
        worst setup and hold paths at each corner
      - ``make views``, ``flow/scripts/timing_summary.tcl``
-     - r15, 340cd1e
+     - r17, 447b22a
    * - ``chains.json``
      - the 16 chains with their ports, length, flush cycles, lockup
        latches and cells in order from ``scan_in`` (clock, edge and placed
        position of each), and the cells kept out of every chain
      - ``make stitch``, ``flow/scripts/scan_stitch.tcl`` after placement
-     - r15, 340cd1e
+     - r17, 447b22a
    * - ``tap.json``
      - instruction register, opcodes, data registers and their bit maps,
        with the macro instance of every fail bit
      - ``make tap-description``, ``scripts/write_tap_description.py`` from
        the interface document, ``rtl/tlc_pkg.sv`` and ``rtl/tlc_tap.sv``
-     - r15, 340cd1e
+     - r17, 447b22a
 
 Each corner is written in a session of its own, because with several
 corners loaded the fast model took the slow corner's clock-to-output. The
@@ -277,7 +277,7 @@ the width.
      - 2.00
      - 0.834 (5/6)
 
-These are the sources of the sign-off IR check at commit 340cd1e. They are
+These are the sources of the sign-off IR check at commit 447b22a. They are
 generated, not chosen. The power grid stage writes the taps that its
 straps give and fails while the sign-off configuration names others, and
 ``make supply-taps`` copies them into it.
@@ -584,7 +584,8 @@ Update-DR to the TAP's copy of done. The gate-level MBIST test on run
 r08's final netlist (``python3 tests/gates/run_gate_sim.py mbist``)
 reported done after 175.9 us and 29 status reads. That test reads the
 status every 121 ``tck`` periods (6.05 us), so it confirms the figure only
-to that step. No simulation of run r15's netlist was read for this figure.
+to that step. The same test on run r17's final netlist, in its ``make
+signoff``, reported done after 175.9 us and 29 status reads as well.
 
 The last compare of a run lands two ``clk_core`` edges after done rises
 (edge 20,501 after the start edge in the same RTL simulation). The TAP

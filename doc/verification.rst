@@ -186,6 +186,15 @@ scan-exit run watches the outputs from the end of the chain load, the
 in the four-state runs. The run times above are for the final netlist of
 r08, build included, with one Icarus process per run.
 
+The table gives the results on r08, where each run was first taken.
+``make signoff`` runs all of them on the final netlist of its own layout.
+On run r17, the sign-off run of release 1.0, each passed: scan shift 16
+of 16 chains, scan exit 8 of 8 and ``trst_n`` in mid-shift 9 of 9 checks
+in both Verilator and Icarus, no unknown control output after reset, and
+MBIST done after 175.9 us with fail bits ``00000000000000``, then
+``00001000000000`` (status ``0401``) with the injected fault
+(``runs/r16_r17_release.rst``).
+
 Known gaps
 ----------
 
@@ -220,44 +229,53 @@ one with the text that the entry gives.
    * - fault
      - doctored input
      - check
-     - what it printed on run r08
+     - what it printed in the release run of release 1.0
    * - ``cut_scan_chain``
      - scan input of chain 5, position 100
        (``u_lane1.u_residual.carry_q_q[22]``) tied low in the final netlist
      - ``make scan-sim``
-     - ``chain 5 ... 128 wrong ... 2492 wrong``, ``15 passed, 1 failed``
+     - ``chain 5, 257 flops, ... 128 wrong, 0 unknown, 8224 cell states
+       checked, 2456 wrong``, ``15 passed, 1 failed``
    * - ``stuck_mbist_compare``
      - compare enable of ``u_lane1.u_collar3`` (``compare[1]``) tied low
        in the final netlist
      - ``make mbist-gate-sim``
-     - clean run passed, then ``MBIST fail bits 00000000000000, expected
+     - clean run passed, then ``MBIST done after 175.9 us and 29 status
+       reads, status 0001, fail bits 00000000000000, expected
        00001000000000``
    * - ``missing_lockup_latch``
      - ``scan_lockup_4_0`` left out of the chain description
      - chain check
-     - ``chain 4: u_mbist.done$_DFFE_PN0P_ (clk_core) to
-       u_sync_error.stage1_q$_DFF_PN0_ (tck) with 0 lockup latches``
+     - ``chain 4: u_lane1.x_2[20]$_DFF_P_ (clk_core) to
+       u_tap.data_shift_q[16]$_SDFFCE_PP1P_ (tck) with 0 lockup latches``
    * - ``long_scan_hop``
      - chain 9, position 100 described 400 um east of its place
      - chain check
-     - ``chain 9: hop of 387.5 um``, ``chain 9: hop of 412.8 um``
+     - ``chain 9: hop of 414.6 um``, ``chain 9: hop of 378.9 um``
    * - ``shrunk_outline``
      - die and core of the final database 4% smaller in each direction
      - ``make utilization``
-     - ``FAIL utilization 57.74% outside 52.5 to 53.5%``, aspect ratio
-       1.603:1 passed
+     - ``FAIL utilization 57.61% outside 52.5 to 53.5%``
    * - ``hold_cells_over_limit``
      - 6,000 unplaced delay cells named ``hold900000`` and up added to the
        final database
      - ``make hold-share``
-     - ``hold share: FAIL 13.41% of cell area, limit 10%``
+     - ``hold share: FAIL 13.56% of cell area, limit 10%``
+
+The release run of release 1.0 (``signoff run signoff/keitele_tlc.toml
+-D layout=build/keitele_tlc -j 8 --release`` on run r17's build folder)
+caught all six (``PASS faults 6 of 6 items passed``), and the same command
+with ``-j 6`` on run r16's folder printed the lines above. The layout must
+be named from the project's root: given as an absolute path, every fault's
+build stopped with ``give the path from the project's root`` and the
+faults check failed (0 of 6), which was seen once on a trial.
 
 The faults were first run on run r08's layout folder with only the faults
 group selected and the release setting taken out of a working copy of the
 configuration, since a release run cannot be narrowed to one group. All six
 were caught, in 505 s on four cores. A release run on the same folder, with
 every check, then caught all six again (``PASS faults 6 of 6 items passed,
-513 s``) and printed the same lines. Its verdict was ``SIGNOFF FAIL``, from
+513 s``) and printed the same lines as that first run. Its verdict was ``SIGNOFF FAIL``, from
 the lock check alone, because the limits file in that copy of the project
 was older than the locked one. In both runs the utilization check was given
 the band of 52.5 to 53.5% through its environment variables, and it passed

@@ -158,3 +158,21 @@ A record of each run is in the file named in the first column.
      - 0
      - not run
      - not measured
+   * - ``r16_r17_release`` (r16)
+     - 055e523
+     - GDS, clean ``make signoff``, full sign-off run
+     - +0.162
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 716,828
+   * - ``r16_r17_release`` (r17, release 1.0)
+     - 447b22a
+     - GDS, clean ``make signoff``, full sign-off run, release run
+     - +0.162
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 716,828

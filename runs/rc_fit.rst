@@ -234,6 +234,29 @@ from 0.46 ns optimistic on average to 0.15 ns. ``flow/scripts/place.tcl``
 still takes the platform's values through ``open.tcl``. It should source
 ``rc.tcl`` as well, which is left for a later change.
 
+Rerun on run r15
+----------------
+
+``make rc-compare THREADS=1`` was run again on the databases of the
+clean run r15 (commit 340cd1e, whose global route already used the fitted
+values; its detailed route equals run r16's byte for byte). Its own table
+is not committed; its summary lines were::
+
+    Before the fit: mean slack error -0.394 ns, worst -0.596 ns
+    After the fit: mean slack error -0.374 ns, worst -0.516 ns
+
+The 50 worst paths of the routed block are now lane 0's and lane 1's
+residual registers (``res_data``), lane 1's NLMS update, lane 1's power
+update and the output FIFO's head register. The long residual and update
+paths (6.8 to 7.5 ns of data path) read 0.40 to 0.52 ns slower on the
+fitted estimate than on the extraction, and about 0.08 ns slower still
+with the values of commit cc270f8; the power update paths read 0.40 ns
+slower after the fit and 0.11 ns slower before it. The estimate on these
+paths is therefore pessimistic with either set of values. Where the
+pessimism comes from (cell delays under estimated slews, via resistance,
+or the global route's Metal2 length, which is 0.76 of the routed length)
+was not traced.
+
 Known errors
 ------------
 

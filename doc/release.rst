@@ -1,0 +1,169 @@
+Keitele-TLC release 1.0
+=======================
+
+Release 1.0 of ``keitele_tlc`` is the tag ``v1.0``. Its layout is the one
+that ``make signoff THREADS=8`` builds from a clean checkout of commit
+447b22a into an empty build folder: run r17, which gave SIGNOFF PASS with
+every project check passing. The release run, ``signoff run
+signoff/keitele_tlc.toml -D layout=build/keitele_tlc -j 8 --release`` on
+r17's build folder, gave SIGNOFF PASS with nothing pending. Commits after
+447b22a up to the tag change only the README, ``doc/`` and ``runs/``,
+which no stage of the flow reads. The run records are in
+``runs/r16_r17_release.rst``.
+
+Rebuilding
+----------
+
+From a clean checkout of the tag, with the tools that the README lists::
+
+    make signoff THREADS=8
+    signoff run signoff/keitele_tlc.toml -D layout=build/keitele_tlc -j 8 --release
+
+``build`` may be a link to an empty folder elsewhere. The first command
+builds every stage from the committed files, writes the hand-off set into
+``build/keitele_tlc/handoff`` and reads it back, runs the sign-off command
+and then every project check, and fails at its end if any of them failed.
+The second applies the release bars and plants the six faults of the
+configuration, each in a copy of the project, so the layout must be named
+from the project's root.
+
+The thread count is part of the recipe. At 8 threads, the clean runs r15,
+r16 and r17 gave the same clock-tree, detailed-route and first-ECO
+databases byte for byte, and r16 and r17 the same final database, with
+GDS files whose geometry ``strmcmp`` finds equal (they differ only in
+their time stamps). A rebuild at another thread count may give another
+routed layout, which would then have to pass sign-off again.
+
+Contents
+--------
+
+.. list-table:: the repository at the tag
+   :header-rows: 1
+
+   * - folder
+     - contents
+   * - ``rtl/``
+     - the RTL of ``keitele_tlc`` and its units, frozen at commit 8beeda7
+   * - ``model/``, ``tb/``, ``tests/``
+     - the reference model, the self-checking testbench, the gate-level
+       and scan benches, and the planted faults (``tests/faults``)
+   * - ``constraints/``
+     - the SDC of the five modes
+   * - ``flow/``, ``Makefile``
+     - synthesis, floorplan, scan, placement, stitching, clock tree,
+       routing, both ECO rounds, fill, GDS and the hand-off views
+   * - ``scripts/``
+     - the project's own checks and the TAP description writer
+   * - ``signoff/``
+     - the sign-off configuration, the locked limits and the pending list
+       (empty)
+   * - ``doc/``
+     - specification, interface, floorplan and clocking, design review,
+       integration notes, verification, and this document
+   * - ``runs/``
+     - a record of every run that decided something, and
+       ``runs/signoff.csv``, the figures that the record check compares
+       with (written by ``signoff run --record`` on run r08)
+
+.. list-table:: the hand-off set of run r17 (``build/keitele_tlc/handoff``)
+   :header-rows: 1
+
+   * - file
+     - size (bytes)
+   * - ``keitele_tlc.gds``
+     - 59,411,278
+   * - ``keitele_tlc.lef``
+     - 57,128
+   * - ``keitele_tlc.v``
+     - 11,701,291
+   * - ``keitele_tlc_func_{slow,typ,fast}.lib``
+     - 178,033; 178,031; 178,033
+   * - ``keitele_tlc_{bist,jtag}_{slow,fast}.lib``
+     - 178,033 each
+   * - ``keitele_tlc_capture_{slow,fast}.lib``
+     - 177,703 each
+   * - ``keitele_tlc_shift_{slow,fast}.lib``
+     - 177,701 each
+   * - ``keitele_tlc_{slow,typ,fast}.spef``
+     - 44,244,029; 44,244,026; 44,244,029
+   * - ``keitele_tlc_{func,capture,bist}.sdc``; ``_jtag.sdc``;
+       ``_shift.sdc``
+     - 85,543 each; 85,301; 85,264
+   * - ``keitele_tlc_<mode>_timing.rpt``
+     - 31,917 (func, bist, jtag), 31,900 (capture), 26,116 (shift)
+   * - ``chains.json``
+     - 1,124,598
+   * - ``tap.json``
+     - 2,859
+
+What each file holds, the target that writes it and how the chip team
+uses it are in Keitele-TLC integration, Hand-off files.
+
+Figures by run
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it is
+     - result
+   * - r17, commit 447b22a
+     - ``make signoff THREADS=8``, clean checkout, empty build folder
+     - SIGNOFF PASS; every project check passed
+   * - release run on r17
+     - ``signoff run ... --release``
+     - SIGNOFF PASS; faults 6 of 6
+   * - r16, commit 055e523
+     - the same command one commit earlier
+     - SIGNOFF FAIL only on the stale pending row of r15; every timing
+       item and every project check passed
+   * - r15, commit 340cd1e
+     - the first clean ``make signoff`` at the frozen outline
+     - SIGNOFF FAIL on one hold miss of 2.7 ps, mended by commit 42cfb5e
+   * - r08, commit 2d64c3e
+     - sign-off of a layout built stage by stage at the earlier outline
+     - SIGNOFF PASS; its figures are ``runs/signoff.csv``
+
+Run r17's figures: setup +0.162 ns at slow and hold +0.024 ns at fast in
+every mode, +0.100 ns at slow; shift setup +4.737 ns at slow; core
+2,822.40 x 1,761.48 um, die 2,852.16 x 1,791.72 um (5,110,272 um2);
+utilization 53.09%; 44,929 cells at synthesis and 716,828 um2 of standard
+cells after routing; static IR drop 0.69% in the workload window (79.2 mW)
+and 0.32% at scan shift; 16 chains of 256 to 257 cells, longest hop
+136.1 um, 8 lockup latches; hold buffers 1.72% of cell area; clock pin
+slew 113.7 ps at typical; DRC and LVS clean, no routing or antenna
+violation. The README holds the full targets table and the slack of every
+mode and corner.
+
+Known limitations
+-----------------
+
+* Hold at the slow corner is +0.100 ns in func and +0.113 ns in shift,
+  below run r08's +0.120 and +0.242 ns. No hold repair aims at the slow
+  corner; the coefficient macros' data-input hold time (0.794 ns at slow)
+  sets the func figure.
+* The wire estimate before routing is pessimistic by 0.37 ns on average,
+  and by up to 0.52 ns, on the 50 worst setup paths of the routed block
+  (``make rc-compare`` on run r15). Repair before routing does more than
+  sign-off needs; the cause is not traced to a layer or net class.
+* func, bist and jtag give one timing model at each corner: the mode bits
+  change no path from or to a port (Keitele-TLC integration, Hand-off
+  files). Each is still written in its own session.
+* The hand-off SDC carries no ``set_driving_cell``, so the chip's own
+  drivers must be set at the top.
+* The timing models carry a combinational arc from ``trst_n`` to ``tdo``,
+  although the SDC sets a false path on it.
+* The read-back of the Liberty views skips arcs without a related pin,
+  since ``report_lib_cell`` crashes on them.
+* The planted faults alter built files, not the flow: they show that each
+  project check can fail, not that the flow could produce such a file.
+* The four-state scan-exit run checks ``res_out_data`` for unknowns only
+  between the end of the chain load and the exit (Verification, Known
+  gaps).
+* Three mutants survive (Verification, Surviving mutants).
+* ``LANES`` = 1 is specified but not built.
+* A duplicate-code search reports the second ECO round's
+  hold loop as a near copy of its shift-hold loop, and the session setup
+  of the views as a near copy of the timing summary's. Both are left as
+  run.
