@@ -190,7 +190,27 @@ an error.
 Release run
 -----------
 
-@RELEASE@
+``signoff run signoff/keitele_tlc.toml -D layout=build/keitele_tlc -j 8
+--release``, from the clone of commit 447b22a holding r17's build folder,
+after r17's ``make signoff`` had ended. It took 27 min 5 s and ended::
+
+    PASS  drc          3 of 3 items passed, 1114 s
+    PASS  faults       6 of 6 items passed, 507 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS keitele_tlc: 31 passed; not applicable: frozen, rebuilt, levels
+
+The release leaves out the kit's extra DRC rules at this size, which the
+sign-off run of r17 included and passed. The six planted faults printed
+the lines given in Verification, Planted faults. The same command with
+``-j 6`` on r16's folder, with the configuration of commit 447b22a, had
+given SIGNOFF PASS as well (31 passed, faults 6 of 6 in 451 s).
+
+An earlier trial of the release run on the copy of r15's folder with the
+second round rerun (the layout of r16), with the
+layout given as an absolute path, failed only the faults check (0 of 6):
+every fault's build stopped with ``give the path from the project's
+root``, since each fault is planted in a copy of the project. Given from
+the project's root, the same faults were caught 6 of 6 on that folder.
 
 Worst paths
 -----------
