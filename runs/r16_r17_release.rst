@@ -143,8 +143,9 @@ ended::
 
 Its databases equal r16's byte for byte from the clock tree to the final
 database (``5_cts.odb``, ``6_route.odb``, ``6_eco.odb``, ``6_eco2.odb``,
-``6_final.odb``), as do its final netlist, chain description and LEF
-(``cmp``). Its GDS differs from r16's only in time stamps: ``strmcmp``
+``6_final.odb``, ``cmp``). Every hand-off file equals r16's byte for
+byte, except the ``*DATE`` line of each SPEF and the time stamps of the
+GDS. Its GDS differs from r16's only in time stamps: ``strmcmp``
 finds no difference between the two (exit 0), while on r15's GDS against
 r16's it lists the second round's cells and wires. Every figure of the
 tables above is therefore also r17's, and the sign-off command printed the
