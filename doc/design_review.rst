@@ -162,3 +162,131 @@ testbench run (``+test=NAME``) or flow run that covers the case.
      - ``scan``; ``make scan-exit-sim`` (all chains loaded with the
        request and the copy of done at 1, exit by BYPASS, no run after
        200 us in BIST mode)
+
+Adaptation freeze ECO
+---------------------
+
+The freeze ECO's plan was read against the requirements and release 1.0's
+design by reviewers who had no part in it, in two rounds. The first round
+(R19 to R23) led to the rules for writes in flight, restart and the
+configuration bit. The second round read the plan of ``doc/eco_freeze.rst``
+against release 1.0's stitched netlist and chain description (R24 to R31).
+The plan was fixed as each row gives before any RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R19
+     - high
+     - Angle count 1. An adapting chirp's beats 0 to 8, then a frozen
+       chirp's first beat. If the broken chirp's writes were made in full,
+       beat n would write word n in the cycle in which the frozen chirp
+       reads it (R2's collision, on the power store with a 4-beat chirp).
+     - Writes in flight follow release 1.0's rules whatever the new
+       chirp's freeze: a complete chirp's writes are made, an early-ended
+       chirp's pending writes are cancelled.
+     - ``freeze`` run, case ``freeze_malformed`` (chirps of 1, 4, 9, 10 and 300 beats at angle count 1, each followed by a frozen chirp); same-word assertion in the bench's macro models
+   * - R20
+     - medium
+     - Restart with freeze at angle count 2, then freeze off: the first
+       complete adapting chirp at angle 0 writes zero coefficients and
+       sets the flags. With freeze again, angle 0 still reads zeros.
+     - The interface gives the outcome: at an angle, frozen chirps read
+       zeros until one complete adapting chirp has run there with the P
+       flag set, and an early-ended chirp counts for nothing.
+     - ``freeze`` run, case ``freeze_restart`` (restart with freeze at angle count 2, then freeze and adaptation in turn)
+   * - R21
+     - medium
+     - The timing round upsizes a driver on a new net, or legalization
+       moves a start cell by a site. The placement comparison fails.
+     - Start cells are locked during legalization and the stage fails if
+       one moves. The timing round only inserts cells. Goals bound cells
+       removed, moved and resized at 0, and ``frozen.except`` is empty.
+     - ECO sign-off (``frozen``, ``goals``)
+   * - R22
+     - medium
+     - Release 1.0's ECO routing clears every macro and port net (about
+       4,600) before each route. A small ECO would report thousands of
+       rerouted nets and reopen the macro read path and the slow-corner
+       ``B_DIN`` hold.
+     - Only the nets on the new cells' pins lose their wires, after an
+       extraction in a session of its own. The stage fails if one of them
+       is a macro or port net.
+     - ECO sign-off (``goals`` on nets rerouted, ``slack``)
+   * - R23
+     - low
+     - Release 1.0 documents bits 127:10 as ignored. A packet source that
+       writes data there freezes chirps at random on 1.1.
+     - The interface and integration notes mark bit 10 as changed from
+       1.0 and require it to be 0 except to freeze.
+     - ``freeze`` run, case ``freeze_midchirp`` (a packet with bit 10 set in mid-chirp); integration notes, changes from release 1.0
+   * - R24
+     - high
+     - The release bench fills the unused configuration bits at random, so
+       about half its packets set bit 10 on the patched RTL, and its model
+       keeps adapting.
+     - The ECO patch changes the bench and the model with the RTL. The
+       bench sets bit 10 only on purpose, and the model has the freeze.
+     - every bench run on the patched copy
+   * - R25
+     - high
+     - Four new registers in the west column (shadow, active and two lane
+       copies): 129 of the 140 scan cells within 150 um are on chain 4
+       (257 cells). The nearest link of a 256-cell chain gives hops of 262
+       to 337 um, and the nearest link of any chain takes chain 4 to 261.
+     - No lane copy (R27). The two new registers go into the nearest link
+       of a chain, at most one a chain, so the chains stay 256 to 258.
+     - ``make chains-check`` on the ECO's chain description; ECO
+       ``scan-sim``
+   * - R26
+     - high
+     - ``6_final.odb`` is filled, so it has no free site for a new cell.
+     - The ECO removes the fill before the edit and places it again at the
+       finish stage, as release 1.0 does.
+     - ECO sign-off (``placement``, ``frozen``, ``goals``)
+   * - R27
+     - medium
+     - The lane copies rest on a long net to each lane that does not
+       exist. Both lanes' ``update[1]`` registers sit within about 150 um
+       of the sequencer and already share one D net.
+     - One active freeze register in the sequencer, and one ``nor2b`` on
+       the shared D net of the four ``update[1]`` registers.
+     - ECO equivalence
+   * - R28
+     - medium
+     - The active freeze would drive its mux, 13 flag gates, the power
+       units' gate and a scan input (16 loads against the fan-out limit of
+       8), and three select and scan enable nets that the plan named have 8
+       loads already.
+     - The flags are gated at the one gate input through which the active
+       bypass reaches all 13 of them (one ``or2``). A new pin goes on a net
+       of the same buffer tree with room.
+     - ECO sign-off (``electrical``)
+   * - R29
+     - medium
+     - The endpoint count leaves out the scan inputs of the flops after
+       each new register, new shift paths of 15 to 25 um against a shift
+       hold margin of +0.024 ns at fast.
+     - The timing round watches the data and scan pins of every register
+       on a rerouted net, the chain successors included.
+     - ECO sign-off (``slack`` in shift mode)
+   * - R30
+     - medium
+     - Equivalence after a functional change needs the patched RTL's
+       netlist, which the plan did not build.
+     - The patched copy is synthesized by release 1.0's synthesis script,
+       and that netlist is the ECO configuration's ``files.synth``.
+     - ECO sign-off (``equiv``)
+   * - R31
+     - low
+     - Most reset nets on scan flops carry one load, a register's own tie.
+       A new register on a neighbour's reset net could stay unreset.
+     - The new registers' resets are nets of the reset tree that reaches
+       the reference register, which has the core reset.
+     - ECO ``gate-sim`` (reset run); ``scan-exit-sim-4state``

@@ -688,3 +688,52 @@ Status register
 ``tap.json`` gives the same map. In run r08 the gate-level MBIST test with
 a stuck bit planted in ``u_lane1.u_coef3`` read status ``0401``, which is
 done and bit 10.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 adds an adaptation freeze (Keitele-TLC specification, section
+Freeze). It is made as an ECO on the routed layout of release 1.0, which
+keeps the outline, the pins and their order, and the placement of every
+release 1.0 cell. The changes for the chip are these:
+
+* Bit 10 of the configuration packet, ignored in release 1.0, is now
+  ``freeze``. It must be 0 except to freeze, because a packet source that
+  writes anything else there freezes chirps.
+* No port, port budget, clock, scan procedure, memory BIST or TAP register
+  changes. IDCODE is unchanged as well, so it does not tell the two
+  releases apart.
+* Every file of the hand-off set is written again from the ECO's final
+  database, in run [[FIGURE: sign-off run and commit of release 1.1]]. The
+  chain description is written from the same database and the TAP
+  description from the release 1.1 sources.
+* The ECO's two new registers are stitched into existing chains, each
+  between two ``clk_core`` flops, so no lockup latch is added. The lengths
+  of those chains change, and scan patterns made for release 1.0 must be
+  generated again from the release 1.1 netlist and chain description.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (r17)
+     - release 1.1
+   * - scan chain lengths
+     - 16 chains of 256 to 257 cells
+     - [[FIGURE: chain lengths, shortest to longest, from the ECO's chain
+       description]]
+   * - chains that gained a register
+     -
+     - [[FIGURE: chain numbers with their new lengths]]
+   * - setup slack at slow, func, capture, bist and jtag
+     - +0.162 ns
+     - [[FIGURE: worst setup slack at slow in those modes, ns]]
+   * - setup slack at slow, shift
+     - +4.737 ns
+     - [[FIGURE: worst shift setup slack at slow, ns]]
+   * - hold slack at fast, every mode
+     - +0.024 ns
+     - [[FIGURE: worst hold slack at fast, ns]]
+   * - hold slack at slow, func
+     - +0.100 ns
+     - [[FIGURE: worst func hold slack at slow, ns]]

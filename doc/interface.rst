@@ -196,10 +196,19 @@ effect at the next chirp start. It gives no residual and takes no credit.
      - 0
      - clear all flags and start again at angle 0; consumed at the chirp
        start where it takes effect
-   * - 127:10
+   * - 10
+     - ``freeze``
+     - 0
+     - cancel as usual, but write neither store and set no flag (changed
+       from release 1.0, which ignored the bit)
+   * - 127:11
      -
      -
      - ignored
+
+Bit 10 must be 0 except to freeze. A packet source that writes anything
+else there, for example by filling the unused bits, freezes chirps on
+release 1.1.
 
 Residual beat
 -------------
@@ -336,6 +345,39 @@ Concurrent requests
      - the run stops with BIST mode, and its done is never reported
    * - spectrum beats in BIST mode
      - not accepted (``spec_in_ready`` low)
+
+Freeze meets the other settings, the flags and the chirp framing as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``freeze`` and ``bypass`` both set
+     - Bypass wins. The residual equals the signal, and the stores are
+       neither read nor written.
+   * - ``freeze`` with ``restart``
+     - The restart clears the flags, so frozen chirps read zero
+       coefficients and their residual equals the signal. At an angle this
+       lasts until one complete adapting chirp has run there with the P
+       flag already set. The first complete adapting chirp after the
+       restart writes zero coefficients and sets the P flag, and a chirp
+       that ends early counts for nothing.
+   * - a chirp ended early by the first beat of a frozen chirp
+     - The old chirp's writes that have not reached their macro by that
+       edge are cancelled as in release 1.0, so no read of the frozen
+       chirp meets a write of the same word.
+   * - ``freeze`` after an MBIST run
+     - As after a restart. The run has cleared the flags, so the residual
+       equals the signal.
+   * - ``freeze`` set in mid-chirp
+     - The open chirp keeps its setting, and the next chirp is frozen.
+   * - a frozen chirp that ends early
+     - The angle steps, nothing is written and no flag is set. The
+       alignment error is set as in release 1.0.
+   * - ``rst_core_n``
+     - Clears the shadow and the active freeze.
 
 Scan
 ----

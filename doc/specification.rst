@@ -86,8 +86,36 @@ Bypass
 
 In a chirp that runs in bypass the coefficient is taken as zero, so the
 residual equals the signal, and neither store is read or written. The flags
-do not change. Bypass therefore freezes adaptation, and a chirp after
-bypass is turned off continues from the state before it.
+do not change, and a chirp after bypass is turned off continues from the
+state before it. Bypass thus stops the cancellation as well as the
+adaptation, whereas a frozen chirp (section Freeze) is still cancelled.
+
+Freeze
+------
+
+A chirp is frozen when its active ``freeze`` setting is set (section
+Configuration). A frozen chirp is cancelled exactly as an adapting chirp
+is. For every bin the coefficient is read at the chirp's angle with the
+angle flag applied, and the residual is formed as in section Residual.
+Neither store is written. No coefficient word and no power word changes, no angle flag is
+set and the P flag is not set, while the angle steps as it does for any
+chirp. A later chirp without freeze continues from the stored state.
+Latency, throughput, flow control and the residual format are those of an
+adapting chirp.
+
+Freeze is sampled for each beat at the edge that accepts it and travels
+with the beat through the update path to the write-back, as bypass does.
+A frozen beat withholds only its own writes, and the rules for writes in
+flight at a chirp start (section Chirps) are those of release 1.0 whatever
+the new chirp's freeze. Every write of a chirp that completed its 256th
+beat is made, even when the next chirp is frozen. The writes of a chirp
+ended early by a new first beat that have not reached their macro by that
+edge are cancelled, whether the new chirp is frozen or not.
+
+A restart that takes effect at a frozen chirp's start still clears the
+flags, and that chirp then reads zero coefficients. The outcomes where
+freeze meets bypass, a restart, an MBIST run or a chirp that ends early
+are given in Keitele-TLC interface, section Concurrent requests.
 
 Memories
 --------
@@ -119,10 +147,10 @@ The sequencer counts the pair index and chooses the angle. At each chirp
 start the angle becomes 0 if a restart takes effect there or if the chirp
 is the first since reset or since an MBIST run, and otherwise the previous
 chirp's angle plus one, or 0 when that reaches the angle count. A chirp
-that ends early still steps the angle, and so does a chirp in bypass. A
-new angle count applies at the chirp start where it takes effect, and a
-restart clears the flags before the first beat of its chirp samples them,
-so that chirp behaves like the first after reset.
+that ends early still steps the angle, and so does a bypassed or frozen
+chirp. A new angle count applies at the chirp start where it takes effect,
+and a restart clears the flags before the first beat of its chirp samples
+them, so that chirp behaves like the first after reset.
 
 Malformed input is handled as follows, and each case sets the sticky
 alignment error that the TAP reads:
@@ -149,11 +177,11 @@ cleared by ``rst_core_n``, by a restart where it takes effect, and by the
 start of an MBIST run.
 
 An angle's flag is set at the edge that accepts the 256th beat of a
-complete chirp at that angle that did not run in bypass. The P flag is set
-at the same edge of the first such chirp at any angle. Each beat samples
-its angle's flag and the P flag at the edge that accepts it and carries the
-sampled values through the bank select, the power update and the
-write-back. A beat's own acceptance is the last edge before the flags
+complete chirp at that angle that ran neither in bypass nor frozen. The P
+flag is set at the same edge of the first such chirp at any angle. Each
+beat samples its angle's flag and the P flag at the edge that accepts it
+and carries the sampled values through the bank select, the power update
+and the write-back. A beat's own acceptance is the last edge before the flags
 change, so the 256th beat still sees them clear. This is safe because a
 word written by one chirp is read again only in a later chirp at the same
 angle, at least 246 cycles after the write.
@@ -162,11 +190,12 @@ Configuration
 -------------
 
 A configuration packet loads shadow registers. The active settings (step
-size, angle count, bypass) take the shadow values at the next chirp start,
-and a restart bit in the shadow is consumed there. Settings after
-``rst_core_n`` are ``s_mu = 4``, 12 angles, bypass off. Several packets
-before one chirp start are merged by the last one, field by field as
-written. The packet's layout is in the interface document, section Configuration packet.
+size, angle count, bypass, freeze) take the shadow values at the next chirp
+start and hold for the whole chirp, and a restart bit in the shadow is
+consumed there. Settings after ``rst_core_n`` are ``s_mu = 4``, 12 angles,
+bypass and freeze off. Several packets before one chirp start are merged
+by the last one, field by field as written. The packet's layout is in the
+interface document, section Configuration packet.
 
 Pipeline and latency
 --------------------
