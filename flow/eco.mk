@@ -11,7 +11,7 @@ ECO_LOGS := $(ECO_BUILD)/logs
 ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_ENV := BUILD_DIR=$(ECO_BUILD) RELEASE_BUILD=$(BUILD)
 ECO_SOURCES := design.json $(RTL) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
-  flow/config.mk flow/scripts/synth_keep.tcl $(SDC)
+  $(wildcard tb/models/*.sv) flow/config.mk flow/scripts/synth_keep.tcl $(SDC)
 ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(ECO_SRC)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(ECO_BUILD)/orfs RESULTS_DIR=$(CURDIR)/$(ECO_BUILD) LOG_DIR=$(CURDIR)/$(ECO_LOGS) \
   REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS) OBJECTS_DIR=$(CURDIR)/$(ECO_BUILD)/objects NUM_CORES=$(THREADS)

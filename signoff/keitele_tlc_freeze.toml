@@ -69,11 +69,11 @@ sdc = ["constraints/keitele_tlc.sdc"]
 # macros
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/models/tlc_sram_2p_model.sv", "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
+model = ["$eco/src/tb/models/tlc_sram_2p_model.sv", "$eco/src/tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-model = ["tb/models/tlc_sram_2p_model.sv", "tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.sv"]
+model = ["$eco/src/tb/models/tlc_sram_2p_model.sv", "$eco/src/tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.sv"]
 
 # supply taps on the TopMetal1 straps, five per rail: VDD at 1/6, 1/2 and
 # 5/6 of the width on the north edge and 1/3, 2/3 on the south edge, VSS
