@@ -16,7 +16,7 @@ ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
   WORK_HOME=$(CURDIR)/$(ECO_BUILD)/orfs RESULTS_DIR=$(CURDIR)/$(ECO_BUILD) LOG_DIR=$(CURDIR)/$(ECO_LOGS) \
   REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS) OBJECTS_DIR=$(CURDIR)/$(ECO_BUILD)/objects NUM_CORES=$(THREADS)
 
-.PHONY: eco-src eco-synth eco-freeze eco-views eco-signoff eco-bench
+.PHONY: eco-src eco-synth eco-freeze eco-views eco-reports eco-signoff eco-bench
 
 # The hand-off views of the ECO are written by a second make with BUILD
 # set to the ECO's folder, which needs none of these rules.
@@ -80,18 +80,27 @@ $(ECO_BUILD)/6_final.png: $(ECO_BUILD)/6_final.def flow/scripts/picture.py
 eco-views: eco-freeze
 	$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD)
 
+# timing of the final layout, func and shift, which also writes the slow
+# copy of its extraction that the scan-shift drop check reads
+eco-reports: $(ECO_REPORTS)/6_final_func.rpt $(ECO_REPORTS)/6_final_shift.rpt
+
+$(ECO_REPORTS)/6_final_%.rpt: $(ECO_BUILD)/6_final.odb flow/scripts/report_stage.tcl flow/scripts/open.tcl $(SDC)
+	( time $(ECO_ENV) STAGE=6_final PARASITICS=extracted SIGNOFF_MODE=$* $(OPENROAD) flow/scripts/report_stage.tcl ) 2>&1 \
+	  | tee $(ECO_LOGS)/6_final_report_$*.log
+
 # sign-off of the ECO and the project's checks on its final netlist
+# The checks run in a second make with BUILD set to the ECO's folder.
 ECO_CHECKS := tap-description scan-sim scan-exit-sim trst-shift-sim scan-exit-sim-4state trst-shift-sim-4state \
   gate-sim mbist-gate-sim hold-share utilization ir-shift
 
-eco-signoff: eco-src eco-synth eco-views
+eco-signoff: eco-src eco-synth eco-views eco-reports
 	status=0; \
 	( time signoff run signoff/keitele_tlc_freeze.toml -D layout=$(ECO_BUILD) -j $(THREADS) ) 2>&1 \
 	  | tee $(ECO_LOGS)/signoff.log || status=1; \
 	python3 scripts/check_chains.py $(ECO_BUILD)/handoff/chains.json || { echo "eco-signoff: chains-check failed"; status=1; }; \
 	for check in $(ECO_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check HANDOFF=$(ECO_BUILD)/handoff SCAN_NETLIST=$(ECO_BUILD)/6_final.v \
-	    GATE_NETLIST=$(ECO_BUILD)/6_final.v FINAL_DB=$(ECO_BUILD)/6_final.odb IR_CONFIG=signoff/keitele_tlc_freeze.toml \
+	  $(MAKE) --no-print-directory $$check BUILD=$(ECO_BUILD) SCAN_NETLIST=$(ECO_BUILD)/6_final.v \
+	    GATE_NETLIST=$(ECO_BUILD)/6_final.v IR_CONFIG=signoff/keitele_tlc_freeze.toml \
 	    DFT_WORK=build/dft_freeze CHECK_OUT=$(ECO_BUILD)/checks || { echo "eco-signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
