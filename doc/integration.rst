@@ -704,7 +704,7 @@ release 1.0 cell. The changes for the chip are these:
   changes. IDCODE is unchanged as well, so it does not tell the two
   releases apart.
 * Every file of the hand-off set is written again from the ECO's final
-  database, in run [[FIGURE: sign-off run and commit of release 1.1]]. The
+  database, in run run r19, commit 43f0615. The
   chain description is written from the same database and the TAP
   description from the release 1.1 sources.
 * The ECO's two new registers are stitched into existing chains, each
@@ -717,23 +717,22 @@ release 1.0 cell. The changes for the chip are these:
 
    * - figure
      - release 1.0 (r17)
-     - release 1.1
+     - release 1.1 (r19)
    * - scan chain lengths
      - 16 chains of 256 to 257 cells
-     - [[FIGURE: chain lengths, shortest to longest, from the ECO's chain
-       description]]
+     - 16 chains of 256 to 258 cells
    * - chains that gained a register
      -
-     - [[FIGURE: chain numbers with their new lengths]]
+     - chain 4 (258 cells) and chain 6 (258 cells)
    * - setup slack at slow, func, capture, bist and jtag
      - +0.162 ns
-     - [[FIGURE: worst setup slack at slow in those modes, ns]]
+     - +0.162 ns
    * - setup slack at slow, shift
      - +4.737 ns
-     - [[FIGURE: worst shift setup slack at slow, ns]]
+     - +4.738 ns
    * - hold slack at fast, every mode
      - +0.024 ns
-     - [[FIGURE: worst hold slack at fast, ns]]
+     - +0.024 ns
    * - hold slack at slow, func
      - +0.100 ns
-     - [[FIGURE: worst func hold slack at slow, ns]]
+     - +0.100 ns

@@ -1,20 +1,192 @@
-Keitele-TLC release 1.0
-=======================
+Keitele-TLC releases
+====================
 
-Release 1.0 of ``keitele_tlc`` is the tag ``v1.0``. Its layout is the one
-that ``make signoff THREADS=8`` builds from a clean checkout of commit
-447b22a into an empty build folder: run r17, which gave SIGNOFF PASS with
-every project check passing. The release run, ``signoff run
-signoff/keitele_tlc.toml -D layout=build/keitele_tlc -j 8 --release`` on
-r17's build folder, gave SIGNOFF PASS with nothing pending. Commits after
-447b22a up to the tag change only the README, ``doc/`` and ``runs/``,
-which no stage of the flow reads. The run records are in
+Each release is named by the commit whose clean build it is. Release 1.1
+is the current one.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the adaptation freeze (Keitele-TLC specification,
+Freeze). It is an ECO on release 1.0's final routed database
+(doc/eco_freeze.rst): release 1.0's RTL, testbench, constraints and flow
+scripts are unchanged, the RTL, model and bench change is the patch
+``eco/freeze.patch``, and a script edits the routed database.
+``make signoff THREADS=8`` on a clean checkout of commit 43f0615 into an
+empty build folder (run r19, 8,728 s, 2 h 25 min) gave SIGNOFF PASS for release 1.0 and
+for the ECO, with every project check passing on both final netlists. The
+release run on the ECO, ``signoff run signoff/keitele_tlc_freeze.toml -D
+layout=build/keitele_tlc_freeze -j 6 --release``, gave SIGNOFF PASS with
+the six planted faults caught, on the folder of trial run f04, whose ECO
+database equals r19's byte for byte. Commits after 43f0615 change only the
+README, ``doc/`` and ``runs/``. The run records are in
+``runs/f01_f04_freeze_eco.rst`` and ``runs/r19_freeze_release.rst``.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout of commit 43f0615, with the tools that the README
+lists::
+
+    make signoff THREADS=8
+    signoff run signoff/keitele_tlc_freeze.toml -D layout=build/keitele_tlc_freeze -j 8 --release
+
+The first command builds and signs off release 1.0 into
+``build/keitele_tlc``, then applies the ECO into ``build/keitele_tlc_freeze``
+and signs it off while release 1.0's project checks run, and runs every
+project check on both final netlists. It fails at its end if any of them
+failed. The hand-off set of release 1.1 is written into
+``build/keitele_tlc_freeze/handoff`` and read back. The second command is
+the release run on the ECO. As for release 1.0, the thread count is part
+of the recipe.
+
+The change
+~~~~~~~~~~
+
+The ECO adds two scan registers (the shadow and the active freeze), their
+hold muxes, an ``or2`` on the one gate input through which the active
+bypass reaches the 13 flag registers, and a ``nor2b`` on the shared D net
+of the four ``update[1]`` registers. The timing round added one delay cell
+at the scan input of the active freeze register. The goals were set from
+the plan before the first run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - release 1.1
+   * - cells added
+     - at most 40
+     - 7
+   * - cells removed, moved, resized
+     - 0
+     - 0, 0, 0
+   * - nets rerouted
+     - at most 100
+     - 62, of which 21 are on the new cells' pins
+   * - ports, pins, pin order, outline, placement
+     - as release 1.0
+     - unchanged (``frozen``, 5 of 5)
+
+Worst slack in ns, from the sign-off command on the extracted layouts
+(release 1.0: run r17; release 1.1: r19). The two agree within
+1 ps, since no worst path passes the change. Shift setup at slow reads
++4.737 ns for release 1.0 and +4.738 ns for release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup typ
+     - setup fast
+     - hold slow
+     - hold typ
+     - hold fast
+   * - func, bist, jtag (1.0 and 1.1)
+     - +0.162
+     - +1.525
+     - +1.962
+     - +0.100
+     - +0.052
+     - +0.024
+   * - capture (1.0 and 1.1)
+     - +0.162
+     - +1.525
+     - +1.962
+     - +0.113
+     - +0.078
+     - +0.024
+   * - shift (1.0 and 1.1)
+     - +4.737 (1.1: +4.738)
+     - +5.515
+     - +5.952
+     - +0.113
+     - +0.078
+     - +0.024
+
+Other figures of release 1.1 (r19): 16 chains of 256 to 258 cells
+(chains 4 and 6 took the new registers), longest hop 136.4 um, 8 lockup
+latches; utilization 53.10% and 717,025 um2 of standard cells; static IR
+drop 0.69% on VDD and 0.68% on VSS in the workload window (79.17 mW), and
+0.32% on VDD and 0.25% on VSS at scan shift; hold cells 1.72% of cell
+area; DRC and LVS clean, no routing or antenna violation. On the patched
+copy the bench passes its 12 runs, with 100% of lines (531) and branches
+(241) covered and 28 of 30 mutants caught (19 of 20 in control logic, the
+three survivors of release 1.0).
+
+.. list-table:: the hand-off set of release 1.1 (``build/keitele_tlc_freeze/handoff``)
+   :header-rows: 1
+
+   * - file
+     - size (bytes)
+   * - ``keitele_tlc.gds``
+     - 59,424,278
+   * - ``keitele_tlc.lef``
+     - 57,128
+   * - ``keitele_tlc.v``
+     - 11,702,136
+   * - ``keitele_tlc_{func,bist,jtag}_{slow,fast}.lib``, ``_func_typ.lib``
+     - 178,033 each; 178,031
+   * - ``keitele_tlc_capture_{slow,fast}.lib``; ``_shift_{slow,fast}.lib``
+     - 177,703 each; 177,701 each
+   * - ``keitele_tlc_{slow,typ,fast}.spef``
+     - 44,259,172; 44,259,169; 44,259,172
+   * - ``keitele_tlc_{func,capture,bist}.sdc``; ``_jtag.sdc``; ``_shift.sdc``
+     - 85,543 each; 85,301; 85,264
+   * - ``keitele_tlc_<mode>_timing.rpt``
+     - 31,917 (func, bist, jtag), 31,890 (capture), 26,106 (shift)
+   * - ``chains.json``; ``tap.json``
+     - 1,125,109; 2,859
+
+Known limitations of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* No lane keeps its own copy of the active freeze. The lanes' ``update[1]``
+  registers sit within about 150 um of the sequencer and share one D net,
+  and four new registers could not be stitched within the chain rules
+  (design review R25, R27). One register in the sequencer serves both
+  lanes and both power units.
+* The bench allows twelve runs, and release 1.0 had twelve. The release's
+  ``backpressure`` and ``credits`` now run one after the other in one run
+  (``+then``), and the six freeze cases in another. ``credits`` draws other
+  random values inside that run than alone.
+* The sign-off command's draw of 30 mutants holds none in the freeze
+  logic. Three mutants made by hand there (flags set in a frozen chirp,
+  the freeze one cycle late in the lanes, the shadow freeze without reset)
+  were each caught by the freeze run.
+* The hold-share check counts cells named ``hold<N>`` and
+  ``eco_hold_<N>``. The ECO's delay cell ``eco_freeze_hold_0`` (one cell) is
+  not counted; the share stays 1.72%.
+* The chain description of release 1.1 is release 1.0's trace with the two
+  registers inserted and every cell at its place in the ECO's database, not
+  a new trace. The scan shift run checks it against the final netlist.
+* IDCODE is unchanged and does not tell the releases apart.
+* A duplicate-code search pairs the ECO's route retry with release 1.0's
+  (which also clears every macro and port net, so it could not be reused),
+  and two of the ECO script's lookup procedures with those of the chain
+  stitching script.
+* Release 1.0's limitations below hold for release 1.1 as well.
+
+Release 1.0
+-----------
+
+Release 1.0 is the layout that ``make signoff THREADS=8`` builds from a
+clean checkout of commit 447b22a into an empty build folder: run r17,
+which gave SIGNOFF PASS with every project check passing. The release run,
+``signoff run signoff/keitele_tlc.toml -D layout=build/keitele_tlc -j 8
+--release`` on r17's build folder, gave SIGNOFF PASS with nothing pending.
+The documents of release 1.0 are those of commit 28d3fe5. The commits
+between 447b22a and 28d3fe5 change only the README, ``doc/`` and
+``runs/``, which no stage of the flow reads. The run records are in
 ``runs/r16_r17_release.rst``.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
-From a clean checkout of the tag, with the tools that the README lists::
+From a clean checkout of commit 447b22a, with the tools that the README
+lists::
 
     make signoff THREADS=8
     signoff run signoff/keitele_tlc.toml -D layout=build/keitele_tlc -j 8 --release
@@ -35,9 +207,9 @@ their time stamps). A rebuild at another thread count may give another
 routed layout, which would then have to pass sign-off again.
 
 Contents
---------
+~~~~~~~~
 
-.. list-table:: the repository at the tag
+.. list-table:: the repository at commit 28d3fe5
    :header-rows: 1
 
    * - folder
@@ -100,7 +272,7 @@ What each file holds, the target that writes it and how the chip team
 uses it are in Keitele-TLC integration, Hand-off files.
 
 Figures by run
---------------
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +309,7 @@ violation. The README holds the full targets table and the slack of every
 mode and corner.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * Hold at the slow corner is +0.100 ns in func and +0.113 ns in shift,
   below run r08's +0.120 and +0.242 ns. No hold repair aims at the slow

@@ -433,3 +433,100 @@ model copied in as the fast one it printed ``mean clock-to-output not
 slowest at slow and fastest at fast: slow 3.492 ns, typ 2.232 ns, fast
 3.492 ns``. On the views written from the layout of run r08 it printed
 ``check_views: PASS``.
+
+Release 1.1: adaptation freeze
+------------------------------
+
+The freeze patch (``eco/freeze.patch``) changes the bench and the model
+with the RTL, and is judged on the patched copy by
+``signoff/keitele_tlc_freeze.toml``. The model takes bit 10 into the
+shadow settings and copies it into the active ones at each chirp start.
+A beat adapts only if its chirp is neither bypassed nor frozen. Release
+1.0's bench filled the unused packet bits at random, which sets bit 10 on
+release 1.1 (design review R24), so the bench now sets it only on purpose.
+
+The macro models keep a copy of every macro's contents and count the
+function reads and writes, in their shared package. The bench checks each
+macro write against the model's expected write (macro, word, edge and
+data), and compares all 14 macros before and after each run of frozen
+chirps.
+
+The sign-off command allows twelve runs, and release 1.0 had twelve. A run
+may therefore take further tests after its own (``+then=a,b``), each
+after both resets and with a fresh bench. Release 1.0's ``backpressure``
+and ``credits`` run so in one run, and the freeze cases in another:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (run ``+test=freeze +then=...``)
+     - covers
+   * - ``freeze``
+     - 12 angles at full rate: one adapting pass, two frozen passes and
+       two passes after the freeze is released. The stores are unchanged
+       over the 24 frozen chirps (0 writes, against 1,024 in an adapting
+       chirp). Residual power by pass: 1.000, 0.462, 0.462, 0.462, 0.199.
+   * - ``freeze_bypass``
+     - freeze and bypass together (residual equals the signal, no read and
+       no write), frozen chirps after that, restart with bypass and freeze
+   * - ``freeze_restart``
+     - angle count 2: restart with freeze, an adapting chirp ended after
+       100 beats, then freeze and adaptation in turn over two passes (R20);
+       an MBIST run with freeze set
+   * - ``freeze_malformed``
+     - angle count 1: chirps of 1, 4, 9, 10 and 300 beats each followed at
+       once by a frozen chirp, back to back and with gaps and stalls, with
+       the same-word assertion of every macro model (R19); a frozen chirp
+       ended early and the alignment error read through the TAP
+   * - ``freeze_midchirp``
+     - bit 10 set in mid-chirp, just before the last beat, in a packet
+       with ``spec_in_first`` high and cleared in mid-chirp, and two
+       packets before one chirp start (R23)
+   * - ``freeze_reset``
+     - ``rst_core_n`` idle with freeze set, during a frozen chirp and with
+       only the shadow freeze set, then a beat and a freeze packet in the
+       first cycle after it
+
+The release 1.1 figures come from the ECO's sign-off run f04 (runs/f01_f04_freeze_eco.rst),
+whose gatesim check passed every run on the patched copy's synthesized
+netlist and on the ECO's final netlist, from three random starts and from
+all ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+   * - runs passing
+     - 12 of 12, freeze cases included
+   * - line coverage
+     - 100% (531 of 531)
+   * - branch coverage
+     - 100% (241 of 241)
+   * - mutants, all modules
+     - 28 of 30
+   * - mutants, control logic
+     - 19 of 20, with 2 proved equivalent and 2 set aside by rule
+
+The draw holds no mutant in the freeze logic, and its three survivors are
+release 1.0's. Three mutants of the freeze logic were made by hand and run
+against the freeze cases: flags set in a frozen chirp (caught by
+``freeze_bypass``, ``freeze_restart`` and ``freeze_reset``; ``freeze``
+alone misses it, since every flag is already set there), the freeze one
+cycle late in the lanes (caught by every case) and the shadow freeze
+without reset (caught by ``freeze_reset``). The six freeze cases fail at
+their first frozen chirp on release 1.0's RTL, which ignores bit 10.
+
+On the ECO's final netlist the project's gate-level checks passed (runs
+f04 and r19): scan shift 16 of 16 chains, scan exit 8 of 8 and ``trst_n`` in
+mid-shift 9 of 9 checks in both simulators, control outputs known after
+reset, and MBIST through the TAP passing and then reporting the injected
+fault (``fail bits 00001000000000, expected 00001000000000``).
+
+The release run on f04's folder (``signoff run
+signoff/keitele_tlc_freeze.toml ... --release``) caught the six planted
+faults on the ECO's layout, with the messages that release 1.0's release
+run gave: ``15 passed, 1 failed`` (cut chain), ``fail bits
+00000000000000, expected 00001000000000`` (stuck MBIST compare), ``with 0
+lockup latches``, ``FAIL: chain 9: hop of``, ``utilization: FAIL
+utilization`` and ``hold share: FAIL``.

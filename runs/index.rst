@@ -176,3 +176,57 @@ A record of each run is in the file named in the first column.
      - 0
      - 0
      - 716,828
+   * - ``f01_f04_freeze_eco`` (r18)
+     - 28d3fe5
+     - GDS by ``make final``, the start of the freeze ECO; sign-off not run
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not measured
+   * - ``f01_f04_freeze_eco`` (f01)
+     - before 5238f32
+     - freeze ECO edit and route on a copy of r18's first ECO round
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 (router)
+     - not measured
+   * - ``f01_f04_freeze_eco`` (f02)
+     - before 5238f32
+     - freeze ECO on r18's final database, stopped in the hold round
+     - not timed
+     - not timed
+     - -0.018 at the new scan input
+     - 0
+     - 0 (router)
+     - not measured
+   * - ``f01_f04_freeze_eco`` (f03)
+     - 5238f32
+     - freeze ECO to GDS, sign-off without the function group
+     - +0.162
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 717,025
+   * - ``f01_f04_freeze_eco`` (f04)
+     - c8c79d9
+     - f03's layout, full ECO sign-off with the patched bench, release run
+     - +0.162
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 717,025
+   * - ``r19_freeze_release`` (r19, release 1.1)
+     - 43f0615
+     - GDS of release 1.0 and of the freeze ECO, clean ``make signoff``, both sign-off runs
+     - +0.162
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 717,025
