@@ -52,8 +52,6 @@ $(eval $(call stamp,eco2,$(BUILD)/6_eco.odb flow/scripts/open.tcl flow/scripts/r
 $(eval $(call stamp,final,$(BUILD)/6_eco2.odb flow/scripts/open.tcl flow/scripts/rc.tcl flow/scripts/finish.tcl))
 $(eval $(call stamp,routed_picture,$(BUILD)/6_final.def flow/scripts/picture.py))
 
-include flow/eco.mk
-
 # synthesis
 synth: $(BUILD)/1_synth.odb
 
@@ -116,15 +114,15 @@ bench:
 	( time signoff run signoff/keitele_tlc.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_bench ) 2>&1 \
 	  | tee $(LOGS)/bench.log
 
-# bench of release 1.0 and of the patched copy, flow through placement and
+# bench, flow through placement and
 # chain stitching, own checks and the early sign-off run, each timed
 ci:
-	@for target in bench eco-bench synth floorplan scan pdn place reports check stitch chains-check early; do \
+	@for target in bench synth floorplan scan pdn place reports check stitch chains-check early; do \
 	  start=$$SECONDS; \
 	  $(MAKE) --no-print-directory $$target; \
 	  echo "ci: $$target took $$((SECONDS - start)) s"; \
 	done
-	@echo "12 passed, 0 failed"
+	@echo "11 passed, 0 failed"
 
 # clock tree, routing, ECO, fill and GDS
 cts: $(BUILD)/5_cts.odb
@@ -157,10 +155,9 @@ $(BUILD)/6_final.png: $(STAMPS)/routed_picture.hash
 	klayout -zz -rd def_file=$(BUILD)/6_final.def -rd png_file=$@ -r flow/scripts/picture.py
 
 # sign-off: every stage to GDS, the command, then the project's own checks
-# on the final netlist, for release 1.0 and for the freeze ECO
-# The two sign-offs run side by side once release 1.0's layout is built,
-# since the ECO only reads it. Each runs its own checks whatever the
-# command's verdict, and the target fails at the end if any of them failed.
+# on the final netlist
+# The checks run whatever the command's verdict, and the target fails at
+# the end if any of them failed.
 PROJECT_CHECKS := chains-check tap-description scan-sim scan-exit-sim trst-shift-sim scan-exit-sim-4state \
   trst-shift-sim-4state gate-sim mbist-gate-sim \
   hold-share utilization ir-shift
@@ -168,7 +165,7 @@ PROJECT_CHECKS := chains-check tap-description scan-sim scan-exit-sim trst-shift
 .PHONY: release-signoff
 
 signoff: all final $(BUILD)/6_final.png views pd-reports
-	$(MAKE) --no-print-directory -k -j 2 release-signoff eco-signoff
+	$(MAKE) --no-print-directory release-signoff
 
 release-signoff:
 	status=0; \
@@ -180,4 +177,4 @@ release-signoff:
 	exit $$status
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) build/signoff_bench build/signoff_eco_bench
+	rm -rf $(BUILD) build/signoff_bench

@@ -58,7 +58,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure",
+      "+test=backpressure +then=credits",
       "+test=config",
       "+test=bypass",
       "+test=malformed",
@@ -68,7 +68,7 @@
       "+test=mbist_fault +mbist_fault=u_lane1.u_coef3.u_macro",
       "+test=scan",
       "+test=first_chirps",
-      "+test=credits"
+      "+test=freeze +then=freeze_bypass,freeze_restart,freeze_malformed,freeze_midchirp,freeze_reset"
     ]
   },
   "spec": "doc/specification.rst",

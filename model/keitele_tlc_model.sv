@@ -15,6 +15,7 @@ package keitele_tlc_model;
     int          pair;
     int          angle;
     bit          bypass;
+    bit          frozen;
     longint      signal_power;
     bit          seen;
     longint      seen_cycle;
@@ -35,6 +36,7 @@ package keitele_tlc_model;
     int  angle_count;
     bit  bypass;
     bit  restart;
+    bit  freeze;
   } settings_t;
 
   function automatic longint sat16(longint value);
@@ -79,6 +81,15 @@ package keitele_tlc_model;
     return longint'($signed(data[offset +: 16]));
   endfunction
 
+  // coefficient macros 6 * lane + angle / 2 at address {angle[0], pair}, then the power macros as 12 and 13
+  function automatic int store_macro(write_t write);
+    return write.is_coef ? 6 * write.lane + write.angle / 2 : 12 + write.lane;
+  endfunction
+
+  function automatic int store_word(write_t write);
+    return write.is_coef ? 256 * (write.angle % 2) + write.pair : write.pair;
+  endfunction
+
   class tlc_model;
 
     logic [31:0] coef [LANES][ANGLES][PAIRS];
@@ -86,6 +97,8 @@ package keitele_tlc_model;
     logic [15:0] power [LANES][PAIRS];
     bit          power_known [LANES][PAIRS];
     write_t      pending [$];
+    write_t      performed [$];
+    bit          keep_performed;
 
     bit          angle_flag [ANGLES];
     bit          power_flag;
@@ -115,6 +128,7 @@ package keitele_tlc_model;
       foreach (power_known[lane, n])
         power_known[lane][n] = 0;
       pending.delete();
+      performed.delete();
     endfunction
 
     function void clear_flags();
@@ -131,6 +145,7 @@ package keitele_tlc_model;
       shadow.angle_count = 12;
       shadow.bypass = 0;
       shadow.restart = 0;
+      shadow.freeze = 0;
       active = shadow;
       chirp_open = 0;
       sequence_fresh = 1;
@@ -178,6 +193,8 @@ package keitele_tlc_model;
     endfunction
 
     function void commit(write_t write);
+      if (keep_performed)
+        performed.push_back(write);
       if (write.is_coef) begin
         coef[write.lane][write.angle][write.pair] = write.data;
         coef_known[write.lane][write.angle][write.pair] = 1;
@@ -233,6 +250,7 @@ package keitele_tlc_model;
       active.step = shadow.step;
       active.angle_count = shadow.angle_count;
       active.bypass = shadow.bypass;
+      active.freeze = shadow.freeze;
       if (shadow.restart) begin
         clear_flags();
         sequence_fresh = 1;
@@ -257,12 +275,14 @@ package keitele_tlc_model;
       longint signal_power = 0;
       bit sampled_angle_flag;
       bit sampled_power_flag;
+      bit adapting;
 
       if (is_config) begin
         shadow.step = int'(data[3:0]);
         shadow.angle_count = angle_count_of(data[7:4]);
         shadow.bypass = data[8];
         shadow.restart = data[9];
+        shadow.freeze = data[10];
         return 0;
       end
 
@@ -276,6 +296,7 @@ package keitele_tlc_model;
 
       sampled_angle_flag = angle_flag[angle];
       sampled_power_flag = power_flag;
+      adapting = !active.bypass && !active.freeze;
       commit_until(cycle + READ_EDGE);
 
       for (int lane = 0; lane < LANES; lane++) begin
@@ -304,7 +325,7 @@ package keitele_tlc_model;
         result.data[32 * lane +: 16] = 16'(ei);
         result.data[32 * lane + 16 +: 16] = 16'(eq);
 
-        if (!active.bypass) begin
+        if (adapting) begin
           longint weight = ri * ri + rq * rq;
           longint power_new;
           longint power_used;
@@ -359,6 +380,7 @@ package keitele_tlc_model;
       result.pair = pair;
       result.angle = angle;
       result.bypass = active.bypass;
+      result.frozen = active.freeze && !active.bypass;
       result.signal_power = signal_power;
       result.seen = 0;
       result.seen_cycle = 0;
@@ -367,7 +389,7 @@ package keitele_tlc_model;
       pair++;
       if (pair == PAIRS) begin
         chirp_open = 0;
-        if (!active.bypass) begin
+        if (adapting) begin
           angle_flag[angle] = 1;
           power_flag = 1;
         end

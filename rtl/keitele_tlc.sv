@@ -44,6 +44,8 @@ module keitele_tlc #(
   logic [3:0]         shadow_angle_count;
   logic               shadow_bypass;
   logic               shadow_restart;
+  logic               shadow_freeze;
+  logic               active_freeze;
   logic               beat_valid;
   logic               beat_first;
   logic [127:0]       beat_data;
@@ -166,6 +168,7 @@ module keitele_tlc #(
     .shadow_angle_count (shadow_angle_count),
     .shadow_bypass      (shadow_bypass),
     .shadow_restart     (shadow_restart),
+    .shadow_freeze      (shadow_freeze),
     .beat_valid         (beat_valid),
     .beat_first         (beat_first),
     .beat_data          (beat_data)
@@ -184,12 +187,14 @@ module keitele_tlc #(
     .shadow_angle_count (shadow_angle_count),
     .shadow_bypass      (shadow_bypass),
     .shadow_restart     (shadow_restart),
+    .shadow_freeze      (shadow_freeze),
     .bist_mode          (bist_core),
     .flags_clear        (flags_clear),
     .beat_angle_flag    (beat_angle_flag),
     .beat_p_flag        (beat_p_flag),
     .beat_bypass        (beat_bypass),
     .beat_step          (beat_step),
+    .active_freeze      (active_freeze),
     .coef_rd_en         (coef_rd_en),
     .coef_rd_sel        (coef_rd_sel),
     .coef_rd_addr       (coef_rd_addr),
@@ -211,6 +216,7 @@ module keitele_tlc #(
     .beat_reference (beat_data[63:32]),
     .beat_p_flag    (beat_p_flag),
     .beat_bypass    (beat_bypass),
+    .active_freeze  (active_freeze),
     .power_rd_en    (power_rd_en),
     .power_rd_addr  (power_rd_addr),
     .power_wr_ok    (power_wr_ok),
@@ -230,6 +236,7 @@ module keitele_tlc #(
     .beat_reference (beat_data[127:96]),
     .beat_p_flag    (beat_p_flag),
     .beat_bypass    (beat_bypass),
+    .active_freeze  (active_freeze),
     .power_rd_en    (power_rd_en),
     .power_rd_addr  (power_rd_addr),
     .power_wr_ok    (power_wr_ok),
@@ -252,6 +259,7 @@ module keitele_tlc #(
     .beat_angle_flag (beat_angle_flag),
     .beat_p_flag     (beat_p_flag),
     .beat_bypass     (beat_bypass),
+    .active_freeze   (active_freeze),
     .beat_step       (beat_step),
     .coef_rd_en      (coef_rd_en),
     .coef_rd_sel     (coef_rd_sel),
@@ -278,6 +286,7 @@ module keitele_tlc #(
     .beat_angle_flag (beat_angle_flag),
     .beat_p_flag     (beat_p_flag),
     .beat_bypass     (beat_bypass),
+    .active_freeze   (active_freeze),
     .beat_step       (beat_step),
     .coef_rd_en      (coef_rd_en),
     .coef_rd_sel     (coef_rd_sel),

@@ -24,6 +24,7 @@ module tlc_input_aligner (
   output logic [3:0]   shadow_angle_count,
   output logic         shadow_bypass,
   output logic         shadow_restart,
+  output logic         shadow_freeze,
 
   output logic         beat_valid,
   output logic         beat_first,
@@ -51,6 +52,7 @@ module tlc_input_aligner (
   logic [3:0]   shadow_angle_count_q;
   logic         shadow_bypass_q;
   logic         shadow_restart_q;
+  logic         shadow_freeze_q;
 
   // beat classification
   assign accept = spec_in_valid & ready_q;
@@ -96,11 +98,13 @@ module tlc_input_aligner (
       shadow_angle_count_q <= tlc_pkg::ANGLE_COUNT_RESET;
       shadow_bypass_q <= 1'b0;
       shadow_restart_q <= 1'b0;
+      shadow_freeze_q <= 1'b0;
     end else if (accept_config) begin
       shadow_step_q <= spec_in_data[3:0];
       shadow_angle_count_q <= config_angle_count;
       shadow_bypass_q <= spec_in_data[8];
       shadow_restart_q <= spec_in_data[9];
+      shadow_freeze_q <= spec_in_data[10];
     end else if (chirp_start) begin
       shadow_restart_q <= 1'b0;
     end
@@ -110,6 +114,7 @@ module tlc_input_aligner (
   assign shadow_angle_count = shadow_angle_count_q;
   assign shadow_bypass = shadow_bypass_q;
   assign shadow_restart = shadow_restart_q;
+  assign shadow_freeze = shadow_freeze_q;
 
   // credits and ready
   // ready also waits for the mbist controller to drop BIST_EN, because a read

@@ -12,6 +12,7 @@ module tlc_lane #(
   input  logic               beat_angle_flag,
   input  logic               beat_p_flag,
   input  logic               beat_bypass,
+  input  logic               active_freeze,
   input  logic [3:0]         beat_step,
 
   input  logic               coef_rd_en,
@@ -51,7 +52,7 @@ module tlc_lane #(
     end else begin
       valid <= {valid[3:1], beat_valid};
       first <= {first[3:1], beat_first};
-      update <= {update[7:1], beat_valid & ~beat_bypass};
+      update <= {update[7:1], beat_valid & ~beat_bypass & ~active_freeze};
       p_flag <= {p_flag[7:1], beat_p_flag};
       read_select_1 <= coef_rd_sel & {6{coef_rd_en & beat_angle_flag}};
       read_select_2 <= read_select_1;

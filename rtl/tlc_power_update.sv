@@ -10,6 +10,7 @@ module tlc_power_update #(
   input  logic [31:0]        beat_reference,
   input  logic               beat_p_flag,
   input  logic               beat_bypass,
+  input  logic               active_freeze,
 
   input  logic               power_rd_en,
   input  logic [7:0]         power_rd_addr,
@@ -33,7 +34,7 @@ module tlc_power_update #(
       update <= '0;
       p_flag <= '0;
     end else begin
-      update <= {update[2:1], beat_valid & ~beat_bypass};
+      update <= {update[2:1], beat_valid & ~beat_bypass & ~active_freeze};
       p_flag <= {p_flag[1], beat_p_flag};
     end
   end

@@ -13,6 +13,7 @@ module tlc_sequencer (
   input  logic [3:0] shadow_angle_count,
   input  logic       shadow_bypass,
   input  logic       shadow_restart,
+  input  logic       shadow_freeze,
 
   input  logic       bist_mode,
   input  logic       flags_clear,
@@ -21,6 +22,7 @@ module tlc_sequencer (
   output logic       beat_p_flag,
   output logic       beat_bypass,
   output logic [3:0] beat_step,
+  output logic       active_freeze,
 
   output logic       coef_rd_en,
   output logic [5:0] coef_rd_sel,
@@ -41,6 +43,7 @@ module tlc_sequencer (
   logic [3:0]                 angle_q;
   logic [3:0]                 active_step_q;
   logic                       active_bypass_q;
+  logic                       active_freeze_q;
   logic [tlc_pkg::ANGLES-1:0] angle_flags_q;
   logic                       p_flag_q;
   logic                       alignment_error_q;
@@ -93,6 +96,7 @@ module tlc_sequencer (
       angle_q <= 4'd0;
       active_step_q <= tlc_pkg::STEP_RESET;
       active_bypass_q <= 1'b0;
+      active_freeze_q <= 1'b0;
     end else begin
       if (flags_clear) begin
         fresh_q <= 1'b1;
@@ -103,6 +107,7 @@ module tlc_sequencer (
         angle_q <= start_angle;
         active_step_q <= shadow_step;
         active_bypass_q <= shadow_bypass;
+        active_freeze_q <= shadow_freeze;
       end
     end
   end
@@ -117,7 +122,7 @@ module tlc_sequencer (
     end else if (flags_reset) begin
       angle_flags_q <= '0;
       p_flag_q <= 1'b0;
-    end else if (chirp_last && !active_bypass_q) begin
+    end else if (chirp_last && !active_bypass_q && !active_freeze_q) begin
       angle_flags_q[angle_q] <= 1'b1;
       p_flag_q <= 1'b1;
     end
@@ -150,6 +155,11 @@ module tlc_sequencer (
   assign beat_p_flag = beat_p_flag_q;
   assign beat_bypass = beat_bypass_q;
   assign beat_step = beat_step_q;
+
+  // The active freeze loads at the edge that accepts a first beat, so in
+  // the cycle after any accepting edge it holds that beat's chirp, as the
+  // beat tag does.
+  assign active_freeze = active_freeze_q;
   assign coef_rd_en = read_enable_q;
   assign coef_rd_sel = read_select_q;
   assign coef_rd_addr = read_address_q;

@@ -104,12 +104,22 @@ module keitele_tlc_tb;
   bit out_was_stalled = 0;
   logic [63:0] out_prev_data;
   logic out_prev_first;
+  longint last_beat_edge = 0;
+  longint first_config_edge = 0;
+  bit config_since_reset = 0;
+  longint first_ready_edge = 0;
+
+  // store checks through the macro models
+  bit watch_writes = 0;
+  int macro_slot [14];
+  int watches_open = 0;
 
   // per-chirp records, indexed by the model's chirp number
   longint chirp_signal [int];
   longint chirp_residual [int];
   int chirp_angle [int];
   bit chirp_bypass [int];
+  longint chirp_writes [int];
   longint chirp_first_edge [int];
   real chirp_first_ns [int];
   real chirp_last_ns [int];
@@ -249,6 +259,8 @@ module keitele_tlc_tb;
       post_reset_edges++;
       if (post_reset_edges <= 2 && spec_in_ready)
         fail($sformatf("spec_in_ready high at edge %0d after the rst_core_n release", post_reset_edges));
+      if (spec_in_ready && !ready_after_reset)
+        first_ready_edge = edge_index;
       if (spec_in_ready)
         ready_after_reset = 1;
     end
@@ -272,11 +284,15 @@ module keitele_tlc_tb;
       if (!scan_mode_bench) begin
         queued_before = model.out.size();
         gives = model.accept(spec_in_data, spec_in_first, spec_in_config, edge_index);
-        if (spec_in_config)
+        if (spec_in_config) begin
           configs_accepted++;
-        else if (gives) begin
+          if (!config_since_reset)
+            first_config_edge = edge_index;
+          config_since_reset = 1;
+        end else if (gives) begin
           last = model.out[model.out.size() - 1];
           beats_accepted++;
+          last_beat_edge = edge_index;
           if (last.first) begin
             chirp_first_edge[last.chirp] = edge_index;
             chirp_first_ns[last.chirp] = $realtime;
@@ -315,7 +331,8 @@ module keitele_tlc_tb;
       expected = model.out.pop_front();
       if (res_out_data !== expected.data || res_out_first !== expected.first)
         fail($sformatf("chirp %0d pair %0d angle %0d%s accepted at edge %0d: expected %s first %0d, got %s first %0d",
-                       expected.chirp, expected.pair, expected.angle, expected.bypass ? " bypass" : "",
+                       expected.chirp, expected.pair, expected.angle,
+                       expected.bypass ? " bypass" : expected.frozen ? " frozen" : "",
                        expected.cycle, lanes_text(expected.data), expected.first,
                        lanes_text(res_out_data), res_out_first));
       residuals_checked++;
@@ -619,7 +636,9 @@ module keitele_tlc_tb;
 
   task automatic core_reset_assert();
     rst_core_n = 0;
+    check_writes();
     model.reset();
+    config_since_reset = 0;
     out_was_stalled = 0;
     post_reset_edges = 0;
     ready_after_reset = 0;
@@ -750,13 +769,14 @@ module keitele_tlc_tb;
     push_beats(beats, 0);
   endfunction
 
-  function automatic void push_config(int step, int angle_count, bit bypass, bit restart, bit first = 0);
+  function automatic void push_config(int step, int angle_count, bit bypass, bit restart, bit first = 0, bit freeze = 0);
     item_t item;
     item.data = {$urandom, $urandom, $urandom, $urandom};
     item.data[3:0] = 4'(step);
     item.data[7:4] = 4'(angle_count);
     item.data[8] = bypass;
     item.data[9] = restart;
+    item.data[10] = freeze;
     item.first = first;
     item.is_config = 1;
     in_queue.push_back(item);
@@ -767,10 +787,11 @@ module keitele_tlc_tb;
   endfunction
 
   // puts a configuration packet after the given beat of the last queued chirp
-  function automatic void insert_config(int after_beat, int step, int angle_count, bit bypass, bit restart, bit first = 0);
+  function automatic void insert_config(int after_beat, int step, int angle_count, bit bypass, bit restart, bit first = 0,
+                                        bit freeze = 0, int length = 256);
     item_t packet;
-    int position = in_queue.size() - 256 + after_beat + 1;
-    push_config(step, angle_count, bypass, restart, first);
+    int position = in_queue.size() - length + after_beat + 1;
+    push_config(step, angle_count, bypass, restart, first, freeze);
     packet = in_queue.pop_back();
     in_queue.insert(position, packet);
   endfunction
@@ -1692,30 +1713,767 @@ module keitele_tlc_tb;
     tap_ir(IR_BYPASS);
   endtask
 
+  // store checks
+  // The loops are class methods, so that Verilator does not copy them into every caller.
+  class store_view;
+    int          slot [14];
+    logic [31:0] saved [14][512];
+
+    static function string name(int macro);
+      if (macro < 12)
+        return $sformatf("lane %0d coefficient macro %0d", macro / 6, macro % 6);
+      return $sformatf("lane %0d power macro", macro - 12);
+    endfunction
+
+    function logic [31:0] word(int macro, int address);
+      return tlc_macro_check::contents[slot[macro]][address];
+    endfunction
+
+    function void save(bit power);
+      for (int m = power ? 12 : 0; m < (power ? 14 : 12); m++)
+        for (int w = 0; w < 512; w++)
+          saved[m][w] = word(m, w);
+    endfunction
+
+    function int changed(bit power, ref string listed [$]);
+      int count = 0;
+      for (int m = power ? 12 : 0; m < (power ? 14 : 12); m++)
+        for (int w = 0; w < 512; w++)
+          if (word(m, w) !== saved[m][w]) begin
+            count++;
+            if (listed.size() < 4)
+              listed.push_back($sformatf("%s word %0d changed from %h to %h", name(m), w, saved[m][w], word(m, w)));
+          end
+      return count;
+    endfunction
+
+    function int wrong(tlc_model model, ref string listed [$], output int checked);
+      int count = 0;
+      checked = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int n = 0; n < PAIRS; n++) begin
+          for (int a = 0; a < ANGLES; a++)
+            if (model.coef_known[lane][a][n]) begin
+              logic [31:0] stored = word(6 * lane + a / 2, 256 * (a % 2) + n);
+              checked++;
+              if (stored !== model.coef[lane][a][n]) begin
+                count++;
+                if (listed.size() < 4)
+                  listed.push_back($sformatf("lane %0d angle %0d pair %0d holds %h, expected %h", lane, a, n, stored,
+                                             model.coef[lane][a][n]));
+              end
+            end
+          if (model.power_known[lane][n]) begin
+            logic [15:0] stored = 16'(word(12 + lane, n));
+            checked++;
+            if (stored !== model.power[lane][n]) begin
+              count++;
+              if (listed.size() < 4)
+                listed.push_back($sformatf("lane %0d power word %0d holds %h, expected %h", lane, n, stored,
+                                           model.power[lane][n]));
+            end
+          end
+        end
+      return count;
+    endfunction
+  endclass
+
+  function automatic string macro_name(int macro);
+    return store_view::name(macro);
+  endfunction
+
+  function automatic void map_macros();
+    foreach (macro_slot[m])
+      macro_slot[m] = -1;
+    for (int i = 0; i < tlc_macro_check::names.size(); i++)
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int m = 0; m < 6; m++)
+          if (tlc_macro_check::contains(tlc_macro_check::names[i], $sformatf("u_lane%0d.u_coef%0d.u_macro", lane, m)))
+            macro_slot[6 * lane + m] = i;
+        if (tlc_macro_check::contains(tlc_macro_check::names[i], $sformatf("u_power%0d.u_ram.u_macro", lane)))
+          macro_slot[12 + lane] = i;
+      end
+    foreach (macro_slot[m])
+      if (macro_slot[m] < 0)
+        fail($sformatf("no macro model found for %s", macro_name(m)));
+  endfunction
+
+  function automatic int macro_of_slot(int slot);
+    foreach (macro_slot[m])
+      if (macro_slot[m] == slot)
+        return m;
+    return -1;
+  endfunction
+
+  function automatic longint function_reads();
+    longint sum = 0;
+    foreach (macro_slot[m])
+      sum += tlc_macro_check::reads[macro_slot[m]];
+    return sum;
+  endfunction
+
+  function automatic longint function_writes();
+    longint sum = 0;
+    foreach (macro_slot[m])
+      sum += tlc_macro_check::writes[macro_slot[m]];
+    return sum;
+  endfunction
+
+  function automatic longint writes_of(int chirp);
+    return chirp_writes.exists(chirp) ? chirp_writes[chirp] : 0;
+  endfunction
+
+  // every function write at the macros must be one that the model has due at this edge, with its data
+  class write_monitor;
+    static function void check();
+      write_t due [$];
+      bit matched [$];
+      if (!watch_writes) begin
+        tlc_macro_check::written.delete();
+        return;
+      end
+      model.commit_until(edge_index + 1);
+      due = model.performed;
+      model.performed.delete();
+      foreach (due[j])
+        matched.push_back(0);
+      foreach (tlc_macro_check::written[i]) begin
+        tlc_macro_check::write_t seen = tlc_macro_check::written[i];
+        int macro = macro_of_slot(seen.slot);
+        int found = -1;
+        foreach (due[j])
+          if (found < 0 && !matched[j] && store_macro(due[j]) == macro && store_word(due[j]) == seen.word)
+            found = j;
+        if (found < 0)
+          fail($sformatf("%s word %0d written with %h at edge %0d, where no write is due", macro_name(macro), seen.word,
+                         seen.data, edge_index));
+        else begin
+          matched[found] = 1;
+          if (!chirp_writes.exists(due[found].chirp))
+            chirp_writes[due[found].chirp] = 0;
+          chirp_writes[due[found].chirp]++;
+          if (seen.data !== due[found].data)
+            fail($sformatf("%s word %0d written with %h at edge %0d, expected %h (chirp %0d pair %0d)", macro_name(macro),
+                           seen.word, seen.data, edge_index, due[found].data, due[found].chirp, due[found].pair));
+        end
+      end
+      foreach (due[j])
+        if (!matched[j])
+          fail($sformatf("%s word %0d not written at edge %0d (chirp %0d pair %0d angle %0d)", macro_name(store_macro(due[j])),
+                         store_word(due[j]), due[j].due, due[j].chirp, due[j].pair, due[j].angle));
+      tlc_macro_check::written.delete();
+    endfunction
+  endclass
+
+  function automatic void check_writes();
+    write_monitor::check();
+  endfunction
+
+  always @(negedge clk_core)
+    check_writes();
+
+  function automatic void start_store_checks();
+    map_macros();
+    tlc_macro_check::written.delete();
+    tlc_macro_check::log_writes = 1;
+    model.keep_performed = 1;
+    watch_writes = 1;
+  endfunction
+
+  // every word that the model knows, compared with the macro models once the writes have landed
+  task automatic check_stores(string when);
+    store_view view = new();
+    string listed [$];
+    int checked;
+    int wrong;
+    wait_cycles(12);
+    @(negedge clk_core);
+    if (model.pending.size() != 0)
+      fail($sformatf("%0d writes still due when the stores are checked %s", model.pending.size(), when));
+    view.slot = macro_slot;
+    wrong = view.wrong(model, listed, checked);
+    foreach (listed[i])
+      fail($sformatf("%s %s", listed[i], when));
+    note($sformatf("stores %s: %0d known words, %0d wrong", when, checked, wrong));
+  endtask
+
+  task automatic wait_edge(longint target, string when);
+    if (edge_index > target)
+      fail($sformatf("store check %s came late, at edge %0d for edge %0d", when, edge_index, target));
+    while (edge_index < target)
+      @(negedge clk_core);
+  endtask
+
+  // Contents are taken 4 (power) and 9 (coefficient) edges after the first beat of the frozen run, when the last
+  // write of the chirp before it has landed, and compared at the same offsets from the next chirp's first beat,
+  // just before that chirp can write.
+  task automatic watch_frozen(int first_chirp, int last_chirp, bit no_reads, string when);
+    store_view view = new();
+    string listed [$];
+    longint start;
+    longint reads_before;
+    longint reads_after;
+    bit next_started;
+    int changed = 0;
+    watches_open++;
+    view.slot = macro_slot;
+    @(negedge clk_core);
+    while (!chirp_first_edge.exists(first_chirp))
+      @(negedge clk_core);
+    start = chirp_first_edge[first_chirp];
+    reads_before = function_reads();
+    wait_edge(start + 4, when);
+    view.save(1);
+    wait_edge(start + 9, when);
+    view.save(0);
+
+    while (!chirp_first_edge.exists(last_chirp + 1)
+           && !(in_queue.size() == 0 && !spec_in_valid && model.out.size() == 0 && edge_index > last_beat_edge + 12))
+      @(negedge clk_core);
+    next_started = chirp_first_edge.exists(last_chirp + 1);
+    if (next_started)
+      start = chirp_first_edge[last_chirp + 1];
+    reads_after = function_reads();
+    if (next_started)
+      wait_edge(start + 4, when);
+    changed += view.changed(1, listed);
+    if (next_started)
+      wait_edge(start + 9, when);
+    changed += view.changed(0, listed);
+    foreach (listed[i])
+      fail($sformatf("%s over chirps %0d to %0d (%s)", listed[i], first_chirp, last_chirp, when));
+    if (no_reads && reads_after != reads_before)
+      fail($sformatf("%0d macro reads in chirps %0d to %0d (%s)", reads_after - reads_before, first_chirp, last_chirp, when));
+    note($sformatf("chirps %0d to %0d (%s): %0d store words changed, %0d reads", first_chirp, last_chirp, when, changed,
+                   reads_after - reads_before));
+    watches_open--;
+  endtask
+
+  task automatic wait_watches();
+    while (watches_open > 0)
+      @(posedge clk_core);
+  endtask
+
+  // The freeze runs queue traffic and judge chirps through class methods, so that each body is built once
+  // and not at every call.
+  class traffic;
+    static function void chirps(int count, int beats = 256);
+      repeat (count)
+        push_chirp(beats);
+    endfunction
+
+    static function void packet(int step, int angle_count, bit bypass, bit restart, bit first = 0, bit freeze = 0);
+      push_config(step, angle_count, bypass, restart, first, freeze);
+    endfunction
+
+    static function void packet_in(int after_beat, int step, int angle_count, bit bypass, bit restart, bit first = 0,
+                                   bit freeze = 0, int length = 256);
+      insert_config(after_beat, step, angle_count, bypass, restart, first, freeze, length);
+    endfunction
+  endclass
+
+  class verdict;
+    // bypass, or zero coefficients, give the signal back exactly
+    static function void signal(int first_chirp, int last_chirp, bit equal, string when);
+      for (int c = first_chirp; c <= last_chirp; c++) begin
+        if (!chirp_signal.exists(c) || chirp_signal[c] == 0) begin
+          fail($sformatf("chirp %0d %s has no residuals", c, when));
+          continue;
+        end
+        if (equal && chirp_residual[c] != chirp_signal[c])
+          fail($sformatf("chirp %0d angle %0d %s: residual power %0.4f of the signal, expected the signal", c,
+                         chirp_angle[c], when, chirp_ratio(c)));
+        if (!equal && !(chirp_residual[c] < chirp_signal[c]))
+          fail($sformatf("chirp %0d angle %0d %s: residual power %0.4f of the signal, expected cancellation", c,
+                         chirp_angle[c], when, chirp_ratio(c)));
+      end
+    endfunction
+
+    static function void writes(int first_chirp, int last_chirp, longint expected, string when);
+      for (int c = first_chirp; c <= last_chirp; c++)
+        if (writes_of(c) != expected)
+          fail($sformatf("chirp %0d %s made %0d store writes, expected %0d", c, when, writes_of(c), expected));
+    endfunction
+  endclass
+
+  function automatic real pass_ratio(int first_chirp, int chirps);
+    longint signal = 0;
+    longint residual = 0;
+    for (int c = first_chirp; c < first_chirp + chirps; c++) begin
+      signal += chirp_signal[c];
+      residual += chirp_residual[c];
+    end
+    return real'(residual) / real'(signal);
+  endfunction
+
+  // freeze runs
+
+  task automatic run_freeze();
+    int base;
+    real ratio [5];
+    check_latency_exact = 1;
+    start_store_checks();
+
+    traffic::packet(2, 12, 0, 0);
+    base = model.chirps_started;
+    traffic::chirps(12);
+    traffic::packet(2, 12, 0, 0, 0, 1);
+    traffic::chirps(24);
+    traffic::packet(2, 12, 0, 0);
+    traffic::chirps(24);
+    fork
+      watch_frozen(base + 12, base + 35, 0, "two frozen passes");
+      begin
+        while (model.chirps_started <= base) @(posedge clk_core);
+        wait_cycles(2);
+        expect_ready_high = 1;
+      end
+    join_none
+    wait_idle(20000, "freeze in steady traffic");
+    expect_ready_high = 0;
+    wait_watches();
+    check_stores("after the freeze");
+
+    for (int p = 0; p < 5; p++) begin
+      string kind = (p == 1 || p == 2) ? "frozen" : "adapting";
+      ratio[p] = pass_ratio(base + 12 * p, 12);
+      note($sformatf("pass %0d, %s: residual power %0.4f of the signal", p + 1, kind, ratio[p]));
+    end
+    verdict::writes(base, base + 11, 1024, "adapting");
+    verdict::writes(base + 12, base + 35, 0, "frozen");
+    verdict::writes(base + 36, base + 59, 1024, "after the freeze");
+    if (!(ratio[1] < 0.9 * ratio[0]))
+      fail("frozen pass does not keep the state of the first pass");
+    if (!(ratio[2] > 0.9 * ratio[1]) || !(ratio[3] > 0.9 * ratio[1]))
+      fail("residual power fell during the freeze or in the chirps that read the frozen state");
+    if (!(ratio[4] < 0.8 * ratio[3]))
+      fail("adaptation did not go on after the freeze");
+  endtask
+
+  task automatic run_freeze_bypass();
+    int base;
+    in_gap_pct = 20;
+    out_ready_pct = 80;
+    start_store_checks();
+
+    // bypass wins over freeze, and the frozen chirps after it read the state before it
+    base = model.chirps_started;
+    traffic::packet(2, 2, 0, 0);
+    traffic::chirps(4);
+    traffic::packet(2, 2, 1, 0, 0, 1);
+    traffic::chirps(2);
+    traffic::packet(2, 2, 0, 0, 0, 1);
+    traffic::chirps(2);
+    traffic::packet(2, 2, 1, 0);
+    traffic::chirps(1);
+    traffic::packet(2, 2, 0, 0);
+    traffic::chirps(2);
+    fork
+      watch_frozen(base + 4, base + 5, 1, "bypass with freeze");
+      watch_frozen(base + 6, base + 7, 0, "freeze after bypass");
+      watch_frozen(base + 8, base + 8, 1, "bypass alone");
+    join_none
+    wait_idle(8000, "bypass with freeze");
+    wait_watches();
+    verdict::signal(base + 3, base + 3, 0, "adapting");
+    verdict::signal(base + 4, base + 5, 1, "in bypass with freeze");
+    verdict::signal(base + 6, base + 7, 0, "frozen after bypass");
+    verdict::signal(base + 8, base + 8, 1, "in bypass");
+    verdict::signal(base + 9, base + 10, 0, "after bypass");
+    verdict::writes(base + 4, base + 8, 0, "in bypass or frozen");
+    verdict::writes(base + 9, base + 10, 1024, "after bypass");
+
+    // restart with bypass and freeze, then freeze alone with clear flags
+    base = model.chirps_started;
+    traffic::packet(2, 2, 1, 1, 0, 1);
+    traffic::chirps(2);
+    traffic::packet(2, 2, 0, 0, 0, 1);
+    traffic::chirps(2);
+    traffic::packet(2, 2, 0, 0);
+    traffic::chirps(4);
+    fork
+      watch_frozen(base, base + 1, 1, "restart in bypass with freeze");
+      watch_frozen(base + 2, base + 3, 0, "freeze after the restart");
+    join_none
+    wait_idle(8000, "restart in bypass with freeze");
+    wait_watches();
+    verdict::signal(base, base + 6, 1, "after a restart in bypass with freeze");
+    verdict::signal(base + 7, base + 7, 0, "adapted after the restart");
+    verdict::writes(base, base + 3, 0, "in bypass or frozen");
+    verdict::writes(base + 4, base + 7, 1024, "adapting");
+    in_gap_pct = 0;
+    out_ready_pct = 100;
+    check_stores("after bypass with freeze");
+  endtask
+
+  task automatic run_freeze_restart();
+    logic [15:0] status;
+    int base;
+    int equal [$] = '{0, 1, 2, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 15};
+    int below [$] = '{3, 14, 16, 17};
+    start_store_checks();
+
+    // restart with freeze, an adapting chirp ended early, then adaptation and freeze in turn
+    base = model.chirps_started;
+    traffic::packet(2, 2, 0, 0);
+    traffic::chirps(4);
+    traffic::packet(2, 2, 0, 1, 0, 1);
+    traffic::chirps(2);
+    traffic::packet(2, 2, 0, 0);
+    traffic::chirps(1, 100);
+    traffic::packet(2, 2, 0, 0, 0, 1);
+    traffic::chirps(2);
+    for (int i = 0; i < 9; i++) begin
+      traffic::packet(2, 2, 0, 0, 0, i % 3 != 0);
+      traffic::chirps(1);
+    end
+    fork
+      watch_frozen(base + 4, base + 5, 0, "restart with freeze");
+      watch_frozen(base + 7, base + 8, 0, "freeze after a chirp ended early");
+      watch_frozen(base + 10, base + 11, 0, "freeze after the first complete chirp");
+      watch_frozen(base + 13, base + 14, 0, "freeze after the second complete chirp");
+      watch_frozen(base + 16, base + 17, 0, "freeze after the third complete chirp");
+    join_none
+    wait_idle(12000, "restart with freeze");
+    wait_watches();
+    foreach (equal[i])
+      verdict::signal(base + equal[i], base + equal[i], 1, "after a restart with freeze");
+    foreach (below[i])
+      verdict::signal(base + below[i], base + below[i], 0, "after a restart with freeze");
+    verdict::writes(base + 9, base + 9, 1024, "first complete chirp after the restart");
+    for (int c = base + 9; c <= base + 17; c++)
+      if (chirp_angle[c] != (c - base) % 2)
+        fail($sformatf("chirp %0d at angle %0d after the restart", c, chirp_angle[c]));
+    check_stores("after a restart with freeze");
+
+    // an MBIST run with freeze set leaves the flags clear
+    traffic::packet(2, 2, 0, 0, 0, 1);
+    wait_idle(100, "freeze before MBIST");
+    mbist_start();
+    mbist_wait_done(status, "with freeze set");
+    tap_ir(IR_BYPASS);
+    base = model.chirps_started;
+    traffic::chirps(2);
+    traffic::packet(2, 2, 0, 0);
+    traffic::chirps(4);
+    fork
+      watch_frozen(base, base + 1, 0, "freeze after MBIST");
+    join_none
+    wait_idle(4000, "after MBIST");
+    wait_watches();
+    verdict::signal(base, base + 4, 1, "after MBIST with freeze");
+    verdict::signal(base + 5, base + 5, 0, "adapted after MBIST");
+    verdict::writes(base, base + 1, 0, "frozen after MBIST");
+    verdict::writes(base + 2, base + 5, 1024, "adapting after MBIST");
+    check_stores("after MBIST");
+  endtask
+
+  task automatic freeze_after_broken(int first_chirp);
+    int lengths [5] = '{1, 4, 9, 10, 300};
+    foreach (lengths[i]) begin
+      traffic::chirps(1, lengths[i]);
+      if (lengths[i] == 1)
+        traffic::packet(2, 1, 0, 0, 0, 1);
+      else
+        traffic::packet_in(0, 2, 1, 0, 0, 0, 1, lengths[i]);
+      traffic::chirps(1);
+      traffic::packet_in(100, 2, 1, 0, 0);
+      fork
+        automatic int frozen = first_chirp + 2 * i + 1;
+        watch_frozen(frozen, frozen, 0, "freeze after a broken chirp");
+      join_none
+    end
+    traffic::chirps(1);
+  endtask
+
+  task automatic run_freeze_malformed();
+    logic [15:0] status;
+    int base;
+    start_store_checks();
+    traffic::packet(2, 1, 0, 0);
+    traffic::chirps(2);
+    wait_idle(1000, "before the broken chirps");
+
+    check_latency_exact = 1;
+    base = model.chirps_started;
+    freeze_after_broken(base);
+    wait_idle(6000, "frozen chirps after broken chirps, back to back");
+    for (int i = 0; i < 5; i++)
+      verdict::signal(base + 2 * i + 1, base + 2 * i + 1, 0, "frozen after a broken chirp");
+    verdict::writes(base + 9, base + 9, 0, "frozen after the 300-beat chirp");
+    verdict::writes(base + 8, base + 8, 1024, "of 300 beats");
+
+    check_latency_exact = 0;
+    in_gap_pct = 40;
+    out_ready_pct = 70;
+    base = model.chirps_started;
+    freeze_after_broken(base);
+    wait_idle(12000, "frozen chirps after broken chirps, with gaps");
+    in_gap_pct = 0;
+    out_ready_pct = 100;
+    wait_watches();
+    check_stores("after the broken chirps");
+
+    // a frozen chirp ended early steps the angle and sets no flag
+    base = model.chirps_started;
+    traffic::packet(2, 2, 0, 1, 0, 1);
+    traffic::chirps(1, 5);
+    traffic::packet(2, 2, 0, 0);
+    traffic::chirps(1);
+    traffic::packet(2, 2, 0, 0, 0, 1);
+    traffic::chirps(2);
+    wait_idle(2000, "a frozen chirp ended early");
+    if (chirp_angle[base + 1] != 1)
+      fail($sformatf("chirp after a frozen chirp ended early at angle %0d, not 1", chirp_angle[base + 1]));
+    verdict::signal(base, base + 3, 1, "after a frozen chirp ended early");
+    verdict::writes(base, base, 0, "frozen and ended early");
+    verdict::writes(base + 2, base + 3, 0, "frozen");
+    check_stores("after a frozen chirp ended early");
+
+    read_status(status, "after the broken chirps");
+    if (!status[15])
+      fail("alignment error not set by the broken chirps");
+    tap_ir(IR_BYPASS);
+    foreach (macro_slot[m])
+      if (tlc_macro_check::reads[macro_slot[m]] != 0 || tlc_macro_check::writes[macro_slot[m]] != 0)
+        note($sformatf("%s: %0d function reads, %0d function writes", macro_name(m), tlc_macro_check::reads[macro_slot[m]],
+                       tlc_macro_check::writes[macro_slot[m]]));
+  endtask
+
+  task automatic run_freeze_midchirp();
+    int base;
+    check_latency_exact = 1;
+    start_store_checks();
+
+    base = model.chirps_started;
+    traffic::packet(2, 3, 0, 0);
+    traffic::chirps(3);
+    traffic::chirps(1);
+    traffic::packet_in(120, 2, 3, 0, 0, 0, 1);
+    traffic::chirps(1);
+    traffic::chirps(1);
+    traffic::packet_in(60, 2, 3, 0, 0);
+    traffic::chirps(1);
+    traffic::chirps(1);
+    traffic::packet_in(200, 2, 3, 0, 0, 1, 1);
+    traffic::chirps(1);
+    traffic::packet(2, 3, 0, 0, 0, 1);
+    traffic::packet(2, 3, 0, 0);
+    traffic::chirps(1);
+    traffic::chirps(1);
+    traffic::packet_in(254, 2, 3, 0, 0, 0, 1);
+    traffic::chirps(1);
+    traffic::packet(2, 3, 0, 0);
+    traffic::chirps(2);
+    fork
+      watch_frozen(base + 4, base + 5, 0, "frozen by a packet in mid-chirp");
+      watch_frozen(base + 8, base + 8, 0, "frozen by a packet with spec_in_first high");
+      watch_frozen(base + 11, base + 11, 0, "frozen by a packet before the last beat");
+    join_none
+    wait_idle(8000, "freeze in mid-chirp");
+    wait_watches();
+    verdict::writes(base, base + 3, 1024, "adapting");
+    verdict::writes(base + 4, base + 5, 0, "frozen");
+    verdict::writes(base + 6, base + 7, 1024, "adapting");
+    verdict::writes(base + 8, base + 8, 0, "frozen");
+    verdict::writes(base + 9, base + 10, 1024, "adapting");
+    verdict::writes(base + 11, base + 11, 0, "frozen");
+    verdict::writes(base + 12, base + 13, 1024, "adapting");
+    check_no_worse_than_bypass(base + 3, base + 13, "around a freeze sent in mid-chirp");
+    check_stores("after freeze in mid-chirp");
+  endtask
+
+  task automatic reset_begin();
+    @(posedge clk_core);
+    #(period_ns * (0.1 + 0.8 * random_unit()));
+    core_reset_assert();
+    flush_input();
+  endtask
+
+  task automatic reset_end();
+    #(4.0 * period_ns - 0.5);
+    rst_core_n = 1;
+    wait_cycles(8);
+    if (!ready_after_reset)
+      fail("spec_in_ready not high within 8 edges of the rst_core_n release");
+  endtask
+
+  task automatic run_freeze_reset();
+    int base;
+    longint writes_before;
+    start_store_checks();
+
+    // idle, with the shadow and active freeze set
+    base = model.chirps_started;
+    traffic::packet(2, 1, 0, 0, 0, 1);
+    traffic::chirps(2);
+    wait_idle(1000, "frozen from reset");
+    verdict::signal(base, base + 1, 1, "frozen from reset");
+    verdict::writes(base, base + 1, 0, "frozen from reset");
+    core_reset(4);
+    base = model.chirps_started;
+    writes_before = function_writes();
+    traffic::chirps(14);
+    wait_idle(5000, "after rst_core_n with freeze set");
+    if (function_writes() - writes_before != 14 * 1024)
+      fail($sformatf("%0d store writes in 14 chirps after rst_core_n with freeze set, expected %0d",
+                     function_writes() - writes_before, 14 * 1024));
+    verdict::signal(base, base + 12, 1, "after rst_core_n with freeze set");
+    verdict::signal(base + 13, base + 13, 0, "adapted after rst_core_n with freeze set");
+    check_stores("after rst_core_n with freeze set");
+
+    // in a frozen chirp, and a first beat in the first cycle after the reset
+    base = model.chirps_started;
+    traffic::packet(2, 2, 0, 0);
+    traffic::chirps(3);
+    traffic::packet(2, 2, 0, 0, 0, 1);
+    traffic::chirps(2);
+    while (model.chirps_started <= base + 4)
+      @(posedge clk_core);
+    wait_cycles(100);
+    reset_begin();
+    base = model.chirps_started;
+    writes_before = function_writes();
+    traffic::chirps(2);
+    reset_end();
+    wait_idle(2000, "after rst_core_n in a frozen chirp");
+    if (chirp_first_edge[base] != first_ready_edge)
+      fail($sformatf("first beat after rst_core_n accepted at edge %0d, ready first at %0d", chirp_first_edge[base],
+                     first_ready_edge));
+    if (function_writes() - writes_before != 2 * 1024)
+      fail($sformatf("%0d store writes in 2 chirps after rst_core_n in a frozen chirp, expected %0d",
+                     function_writes() - writes_before, 2 * 1024));
+    verdict::signal(base, base + 1, 1, "after rst_core_n in a frozen chirp");
+
+    // shadow freeze set in mid-chirp, then rst_core_n before it takes effect
+    base = model.chirps_started;
+    traffic::packet(2, 2, 0, 0);
+    traffic::chirps(1);
+    traffic::chirps(1);
+    traffic::packet_in(50, 2, 2, 0, 0, 0, 1);
+    while (model.chirps_started <= base + 1)
+      @(posedge clk_core);
+    wait_cycles(150);
+    reset_begin();
+    base = model.chirps_started;
+    writes_before = function_writes();
+    traffic::chirps(2);
+    reset_end();
+    wait_idle(2000, "after rst_core_n with the shadow freeze set");
+    if (function_writes() - writes_before != 2 * 1024)
+      fail($sformatf("%0d store writes in 2 chirps after rst_core_n with the shadow freeze set, expected %0d",
+                     function_writes() - writes_before, 2 * 1024));
+
+    // a packet with freeze in the first cycle after the reset
+    traffic::packet(2, 2, 0, 0);
+    traffic::chirps(2);
+    wait_cycles(300);
+    reset_begin();
+    base = model.chirps_started;
+    traffic::packet(2, 1, 0, 0, 0, 1);
+    traffic::chirps(2);
+    traffic::packet(2, 1, 0, 0);
+    traffic::chirps(3);
+    fork
+      watch_frozen(base, base + 1, 0, "frozen by a packet in the first cycle after rst_core_n");
+    join_none
+    reset_end();
+    wait_idle(3000, "after a packet in the first cycle after rst_core_n");
+    wait_watches();
+    if (first_config_edge != first_ready_edge)
+      fail($sformatf("packet after rst_core_n accepted at edge %0d, ready first at %0d", first_config_edge, first_ready_edge));
+    verdict::signal(base, base + 3, 1, "after a freeze packet in the first cycle after rst_core_n");
+    verdict::signal(base + 4, base + 4, 0, "adapted after rst_core_n");
+    verdict::writes(base, base + 1, 0, "frozen after rst_core_n");
+    verdict::writes(base + 2, base + 4, 1024, "adapting after rst_core_n");
+    check_stores("after the resets");
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":         run_workload();
+      "backpressure":     run_backpressure();
+      "config":           run_config();
+      "bypass":           run_bypass();
+      "malformed":        run_malformed();
+      "resets":           run_resets();
+      "tap":              run_tap();
+      "mbist":            run_mbist();
+      "mbist_fault":      run_mbist_fault();
+      "scan":             run_scan();
+      "first_chirps":     run_first_chirps();
+      "credits":          run_credits();
+      "freeze":           run_freeze();
+      "freeze_bypass":    run_freeze_bypass();
+      "freeze_restart":   run_freeze_restart();
+      "freeze_malformed": run_freeze_malformed();
+      "freeze_midchirp":  run_freeze_midchirp();
+      "freeze_reset":     run_freeze_reset();
+      default:            fail($sformatf("unknown test %s", name));
+    endcase
+    wait_cycles(20);
+    if (model.out.size() != 0)
+      fail($sformatf("%0d residuals never arrived (%s)", model.out.size(), name));
+  endtask
+
+  // A run may go on with further tests (+then=a,b), because the bench is limited to twelve runs. Each starts
+  // from both resets and a fresh bench, as after power-up, with its own seed.
+  task automatic restart_bench(string name);
+    int next_seed = 1;
+    flush_input();
+    wait_idle(2000, $sformatf("before %s", name));
+    watch_writes = 0;
+    tlc_macro_check::log_writes = 0;
+    model.keep_performed = 0;
+    in_gap_pct = 0;
+    out_ready_pct = 100;
+    out_burst_pct = 0;
+    out_burst_max = 0;
+    out_burst_left = 0;
+    out_hold = 0;
+    expect_ready_low = 0;
+    expect_ready_high = 0;
+    check_latency_exact = 0;
+    measure_latency = 0;
+    data_mode = DATA_LEAKAGE;
+    scene_count = 12;
+    scene_chirp = 0;
+    noise_lsb = 6;
+    expected_fails = 0;
+    config_since_reset = 0;
+    for (int i = 0; i < name.len(); i++)
+      next_seed = next_seed * 31 + int'(name[i]);
+    void'($urandom(next_seed));
+    build_scene();
+    $display("run %s, seed %0d, after the tests before it", name, next_seed);
+    power_up();
+  endtask
+
+  // run_test has a single call, because Verilator copies every test into each caller and the build time
+  // doubles with a second one.
   initial begin
+    string names [$];
+    string more;
+    string name = "";
+    names.push_back(test_name);
+    if ($value$plusargs("then=%s", more))
+      for (int i = 0; i <= more.len(); i++)
+        if (i == more.len() || more[i] == ",") begin
+          if (name.len() > 0)
+            names.push_back(name);
+          name = "";
+        end else
+          name = {name, string'(more[i])};
     build_scene();
     #0;
     $display("run %s, seed %0d, clk_core %0.3f ns, tck %0.1f ns", test_name, seed, period_ns, tck_ns);
     read_fault();
     power_up();
-    case (test_name)
-      "workload":     run_workload();
-      "backpressure": run_backpressure();
-      "config":       run_config();
-      "bypass":       run_bypass();
-      "malformed":    run_malformed();
-      "resets":       run_resets();
-      "tap":          run_tap();
-      "mbist":        run_mbist();
-      "mbist_fault":  run_mbist_fault();
-      "scan":         run_scan();
-      "first_chirps": run_first_chirps();
-      "credits":      run_credits();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
-    wait_cycles(20);
-    if (model.out.size() != 0)
-      fail($sformatf("%0d residuals never arrived", model.out.size()));
+    foreach (names[i]) begin
+      if (i > 0)
+        restart_bench(names[i]);
+      run_test(names[i]);
+    end
     finish_bench();
   end
 

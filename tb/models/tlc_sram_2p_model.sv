@@ -7,6 +7,39 @@ package tlc_macro_check;
   // may be accessed
   bit quiet = 0;
 
+  // contents and function accesses of every macro, for the bench's store checks
+  typedef struct {
+    int          slot;
+    int          word;
+    logic [31:0] data;
+  } write_t;
+
+  string       names [$];
+  logic [31:0] contents [16][512];
+  longint      reads [16];
+  longint      writes [16];
+  bit          log_writes = 0;
+  write_t      written [$];
+
+  function automatic int enrol(string name);
+    names.push_back(name);
+    return names.size() - 1;
+  endfunction
+
+  function automatic void store(int slot, int word, logic [31:0] data, bit function_write);
+    write_t entry;
+    contents[slot][word] = data;
+    if (!function_write)
+      return;
+    writes[slot]++;
+    if (log_writes) begin
+      entry.slot = slot;
+      entry.word = word;
+      entry.data = data;
+      written.push_back(entry);
+    end
+  endfunction
+
   // macro instances are picked by a part of their path, as +mbist_fault gives it
   function automatic bit contains(string text, string part);
     if (part.len() == 0 || part.len() > text.len())
@@ -74,6 +107,7 @@ module tlc_sram_2p_model #(
   realtime fault_until;
   string instance_path;
   string fault_path;
+  int slot;
 
   realtime a_time;
   realtime b_time;
@@ -127,8 +161,11 @@ module tlc_sram_2p_model #(
     if (fault_here)
       $display("%s: bit %0d of word %0d reads stuck at %0d%s", instance_path, FAULT_BIT, FAULT_WORD, fault_value[0],
                fault_until < 1.0e18 ? $sformatf(" before %0.0f ns", fault_until) : "");
-    for (int i = 0; i < WORDS; i++)
+    slot = tlc_macro_check::enrol(instance_path);
+    for (int i = 0; i < WORDS; i++) begin
       memory[i] = WIDTH'($urandom);
+      tlc_macro_check::contents[slot][i] = 32'(memory[i]);
+    end
     a_read = WIDTH'($urandom);
     b_read = WIDTH'($urandom);
     a_time = -1000.0;
@@ -159,11 +196,13 @@ module tlc_sram_2p_model #(
       a_time = $realtime;
       a_word = a_addr;
       if (!A_BIST_EN && a_ren && !a_wen) begin
+        tlc_macro_check::reads[slot]++;
         read_time[read_next] = $realtime;
         read_word[read_next] = a_addr;
         read_next = (read_next + 1) % HISTORY;
       end
       if (a_wen) begin
+        tlc_macro_check::store(slot, int'(a_addr), 32'((memory[a_addr] & ~a_bm) | (a_din & a_bm)), !A_BIST_EN);
         memory[a_addr] <= (memory[a_addr] & ~a_bm) | (a_din & a_bm);
         if (a_ren)
           a_read <= (memory[a_addr] & ~a_bm) | (a_din & a_bm);
@@ -200,6 +239,7 @@ module tlc_sram_2p_model #(
           $error("%s: write of word %0d without a port A read of that word %0d cycles earlier", instance_path, b_addr, WRITE_LAG);
       end
       if (b_wen) begin
+        tlc_macro_check::store(slot, int'(b_addr), 32'((memory[b_addr] & ~b_bm) | (b_din & b_bm)), !B_BIST_EN);
         memory[b_addr] <= (memory[b_addr] & ~b_bm) | (b_din & b_bm);
         if (b_ren)
           b_read <= (memory[b_addr] & ~b_bm) | (b_din & b_bm);
