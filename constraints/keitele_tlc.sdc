@@ -10,7 +10,17 @@ if {$mode ni {func shift capture bist jtag flow}} {
 }
 
 # clocks
-set core_period 8.51
+# One SDC serves both speed grades: CORE_PERIOD_NS gives clk_core's
+# period, 8.51 ns at 117.5 MHz or 8.0 ns at 125 MHz. The sign-off
+# configurations set it as a mode variable and the flow from flow/config.mk.
+if {![info exists ::env(CORE_PERIOD_NS)]} {
+  error "keitele_tlc.sdc: CORE_PERIOD_NS is not set (8.51 or 8.0)"
+}
+set grade_period $::env(CORE_PERIOD_NS)
+if {$grade_period ni {8.51 8.0}} {
+  error "keitele_tlc.sdc: CORE_PERIOD_NS '$grade_period' is neither 8.51 nor 8.0"
+}
+set core_period $grade_period
 set tap_period 50.0
 if {$mode eq "shift"} {
   set core_period 20.0
@@ -57,8 +67,11 @@ set core_clock [at_mean_arrival clk_core]
 set tap_clock [at_mean_arrival tck]
 
 # spectrum input, west edge
-set spectrum_budget 3.4
-set residual_budget 5.5
+# The specification's shares of the period: 40% on the west ports and 65%
+# on the east ports, 3.4 and 5.5 ns at 117.5 MHz (rounded down there), 3.2
+# and 5.2 ns at 125 MHz.
+set spectrum_budget [expr {$grade_period == 8.51 ? 3.4 : 0.40 * $core_period}]
+set residual_budget [expr {$grade_period == 8.51 ? 5.5 : 0.65 * $core_period}]
 if {$mode eq "shift"} {
   set spectrum_budget [expr {0.40 * $core_period}]
   set residual_budget [expr {0.65 * $core_period}]
@@ -95,8 +108,10 @@ set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 # asynchronous resets
 # rst_core_n and trst_n assert asynchronously, and rst_core_n releases
 # through its synchronizer. Their paths are bounded to one clk_core period
-# and their removal checks are cut.
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports {rst_core_n trst_n}]
+# of the fast grade, 8.0 ns, at both grades, and their removal checks are
+# cut.
+set crossing_bound 8.0
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_core_n trst_n}]
 set_false_path -hold -from [get_ports {rst_core_n trst_n}]
 # trst_n also forces tdo low through a gate. The tester does not sample
 # tdo while it holds the TAP in reset, so that path is not timed.
@@ -107,10 +122,10 @@ set_false_path -from [get_ports trst_n] -to [get_ports tdo]
 # request, its acknowledge, done and the alignment error pass through
 # two-flop synchronizers, and the fail bits are read only while the
 # synchronized done holds them still, so each crossing is bounded to one
-# clk_core period with its hold check cut.
+# clk_core period of the fast grade (8.0 ns) with its hold check cut.
 if {$mode ne "shift"} {
-  set_max_delay 8.51 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_core]
-  set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks tck]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_core]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks tck]
   set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tck]
 }

@@ -35,7 +35,10 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # units are not merged (flow/scripts/synth_keep.tcl gives the reason).
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/synth_keep.tcl
 export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 8510
+# The layout serves both speed grades and is built at the faster one,
+# 125 MHz, whose every setup budget is the tighter.
+export CORE_PERIOD_NS ?= 8.0
+export ABC_CLOCK_PERIOD_IN_PS = 8000
 export SKIP_REPORT_METRICS = 1
 
 # floorplan onwards, read by the flow's own stages
