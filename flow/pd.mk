@@ -94,3 +94,20 @@ rc-compare:
 	( time RC_COMPARE_SIDE=estimated RC_COMPARE_OUT=$(RC_COMPARE_OUT) RC_TAG=after RC_FILE=flow/scripts/rc.tcl \
 	  $(OPENROAD) flow/scripts/rc_compare.tcl ) 2>&1 | tee $(RC_COMPARE_OUT)/after.log
 	RC_COMPARE_SIDE=table RC_COMPARE_OUT=$(RC_COMPARE_OUT) tclsh flow/scripts/rc_compare.tcl
+
+# ports against the released table
+# The table is written from a released final database and committed, and
+# every later layout must match it: outline, port names, directions,
+# layers, boxes, sides and order.
+PIN_TABLE ?= flow/pins_release_1_1.csv
+PIN_RELEASE ?= 1.1
+
+.PHONY: pin-table pins-check
+
+pin-table:
+	@test -n "$(PIN_DB)" || { echo "pin-table: give PIN_DB, the final database of release $(PIN_RELEASE)"; exit 1; }
+	PIN_DB=$(PIN_DB) PIN_TABLE=$(PIN_TABLE) PIN_RELEASE=$(PIN_RELEASE) $(OPENROAD) scripts/write_pin_table.tcl
+
+pins-check:
+	mkdir -p $(CHECK_OUT)
+	( time FINAL_DB=$(FINAL_DB) PIN_TABLE=$(PIN_TABLE) $(OPENROAD) scripts/check_pins.tcl ) 2>&1 | tee $(CHECK_OUT)/pins.log
