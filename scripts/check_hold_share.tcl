@@ -9,14 +9,19 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set limit_pct 10.0
 
-# Every cell that repair_timing -hold inserts is named hold<N>, at the clock
-# tree, global route and ECO stages alike, and the targeted ECO round names
-# its delay cells eco_hold_<N>. Later slew repair may resize one
-# (a delay cell to a buffer), which keeps its name.
+# A hold cell is any cell that the flow marked with the property
+# hold_repair when hold repair inserted it, any kit delay cell whatever
+# its name, and any cell named as the flow names hold cells (hold<N>,
+# eco_hold_<N> and other top-level <prefix>_hold_<N>), which covers
+# databases written before the marking and cells that slew repair later
+# resized to a buffer. Each cell is counted once, under the first of
+# these reasons that applies.
+set reasons {property "marked by hold repair" delay "kit delay cells (sg13g2_dlygate*)" name "named as hold cells"}
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
 set hold_masters {}
+set hold_reasons {property 0 delay 0 name 0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}
@@ -25,11 +30,19 @@ foreach inst [$block getInsts] {
   }
   set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^(hold|eco_hold_)\d+$} [$inst getName]]} {
-    set hold_area [expr {$hold_area + $area}]
-    incr hold_count
-    dict incr hold_masters [$master getName]
+  if {[odb::dbBoolProperty_find $inst hold_repair] ne "NULL"} {
+    set reason property
+  } elseif {[string match sg13g2_dlygate* [$master getName]]} {
+    set reason delay
+  } elseif {[regexp {^(hold|\w*_hold_)\d+$} [$inst getName]]} {
+    set reason name
+  } else {
+    continue
   }
+  set hold_area [expr {$hold_area + $area}]
+  incr hold_count
+  dict incr hold_masters [$master getName]
+  dict incr hold_reasons $reason
 }
 if {$cell_area <= 0} {
   puts "hold share: FAIL, $final_db holds no standard cells"
@@ -40,6 +53,9 @@ set share [expr {100 * $hold_area / $cell_area}]
 puts "hold share: database $final_db"
 dict for {name count} [lsort -stride 2 -index 0 $hold_masters] {
   puts [format "hold share: %5d x %s" $count $name]
+}
+dict for {reason text} $reasons {
+  puts [format "hold share: %5d %s" [dict get $hold_reasons $reason] $text]
 }
 puts [format "hold share: %d hold cells, %.1f um2 of %.1f um2 of standard cells (no macros, fill, decap, tap or antenna cells)" \
   $hold_count $hold_area $cell_area]

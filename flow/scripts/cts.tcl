@@ -421,12 +421,12 @@ set_false_path -setup -from [get_ports scan_en]
 set_max_transition 1.0 [current_design]
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 remove_buffer_chains
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
+mark_hold_cells {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose}
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 remove_buffer_chains
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
+mark_hold_cells {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose}
 detailed_placement
 repair_shift_hold placement
 detailed_placement

@@ -62,7 +62,7 @@ if {$setup < 0} {
 # The hold margin is wider than at the earlier stages: in run r04 two SRAM
 # data inputs that these estimates gave 0.05 ns of hold slack missed by
 # 4 ps on the extracted parasitics.
-repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10 -verbose
+mark_hold_cells {repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10 -verbose}
 repair_shift_hold global_routing
 
 # The delay cells of hold repair have slow edges, and the SRAM inputs

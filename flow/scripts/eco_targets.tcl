@@ -157,7 +157,7 @@ foreach name [dict keys $hold_pins] {
   set pin [get_pins $name]
   lassign [pin_location $pin] x y
   set buffer eco_hold_$added
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name $buffer
+  mark_hold_cells {insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name $buffer}
   place_beside $buffer $x $y
   incr added
 }
@@ -183,7 +183,7 @@ foreach name [dict keys $endpoints] {
   set pin [get_pins $name]
   lassign [pin_location $pin] x y
   set buffer eco_hold_$added
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name $buffer
+  mark_hold_cells {insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name $buffer}
   place_beside $buffer $x $y
   incr added
 }

@@ -40,7 +40,27 @@ proc repair_shift_hold {{parasitics ""}} {
   if {$parasitics ne ""} {
     estimate_parasitics -$parasitics
   }
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
+  mark_hold_cells {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose}
+}
+
+# Every cell that hold repair inserts carries the property hold_repair, so
+# that the hold share check counts it whatever its name. A later resize
+# keeps the property, and write_db stores it.
+proc mark_hold_cells {command} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  uplevel 1 $command
+  set marked 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && [odb::dbBoolProperty_find $inst hold_repair] eq "NULL"} {
+      odb::dbBoolProperty_create $inst hold_repair 1
+      incr marked
+    }
+  }
+  puts "repair: $marked hold cells marked"
 }
 
 # Useful skew. A leaf of the clk_core tree whose registers miss setup at

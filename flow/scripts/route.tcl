@@ -67,7 +67,7 @@ if {$step eq "global"} {
   remove_buffer_chains
   global_route -congestion_iterations 50 -congestion_report_file $reports/6_grt_rerouted.rpt
   estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
+  mark_hold_cells {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose}
   route_changes
   repair_shift_hold global_routing
   route_changes
