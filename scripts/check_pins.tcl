@@ -79,6 +79,7 @@ foreach line $lines {
       if {[info exists reference_die]} {
         unreadable $number $line "a second die"
       }
+      set reference_name $name
       set reference_die [list [to_dbu $x0 $number $line] [to_dbu $y0 $number $line] \
         [to_dbu $x1 $number $line] [to_dbu $y1 $number $line]]
     }
@@ -134,6 +135,9 @@ proc differ {text} {
   incr differences
 }
 
+if {[$block getName] ne $reference_name} {
+  differ "block [$block getName], release $release $reference_name"
+}
 set die [die_record $block]
 if {$die ne $reference_die} {
   differ "die [corners {*}$die], release $release [corners {*}$reference_die]"
