@@ -290,3 +290,64 @@ The plan was fixed as each row gives before any RTL was written.
      - The new registers' resets are nets of the reset tree that reaches
        the reference register, which has the core reset.
      - ECO ``gate-sim`` (reset run); ``scan-exit-sim-4state``
+
+125 MHz speed grade
+-------------------
+
+The speed grade's plan was read against the requirements and release 1.1's
+design by a reviewer who had no part in it (R32 to R35). The plan was fixed
+as each row gives. The timing plan of ``doc/speed_grade.rst`` was then read
+the same way, by another reviewer, before any RTL change (R36 onwards).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R32
+     - high
+     - One more update stage for the ``g`` adder. Angle count 1, a 10-beat
+       chirp and a new first beat: beat 0's coefficient write falls due one
+       edge late. Cancelled, the next chirp reads the old word where the
+       model holds the new one; kept, it lands on the edge at which the new
+       beat 0 reads the same word. A 5-beat chirp does the same to the
+       power store.
+     - Every edge of the pipeline table stays: residual at 6, power writes
+       at 5, coefficient writes at 10. The update is rebalanced inside
+       edges 1 to 4 and 6 to 9, not made deeper.
+     - ``malformed`` and ``freeze`` runs (chirps of 1, 4, 5, 9, 10 and
+       300 beats) at both grades, with the same-word assertion at every
+       macro
+   * - R33
+     - medium
+     - The SDC bounds the resets and both crossings with 8.51 ns. The fast
+       grade's limits allow 8.0 at most, and an 8.3 ns start request would
+       reach the first synchronizer stage one ``clk_core`` edge late.
+     - The bounds are 8.0 ns in the one SDC for both grades, and the
+       integration notes give 8.0 ns.
+     - ``sdc`` and ``slack`` checks of both configurations
+   * - R34
+     - medium
+     - The outline is fixed. 4,971,601 um2 of core at 53.5%, less the
+       macros, leaves 736,964 um2 of standard cells against 1.1's 717,025,
+       about 300 scan flops. One more 170-bit update stage in both lanes
+       gives 53.53%. A new placement also reorders the chains.
+     - The plan states the standard-cell budget of the fixed outline for
+       every change together, and the same chain count and scan ports,
+       not the same chains.
+     - ``make utilization`` and ``make chains-check`` on release 2.0's
+       final layout
+   * - R35
+     - low
+     - The gate-level testbench fixes 8.51 ns, and neither the bench list
+       nor the power workload passes the period. The fast grade's MBIST
+       run would measure 175.9 us instead of about 164 us, and its IR would
+       come from 79 mW over 2.18 us instead of about 84 mW over 2.05 us.
+     - Each grade's period reaches the bench runs, the power workload and
+       the gate-level testbench.
+     - the fast grade's bench, power and IR, and MBIST runs through the
+       TAP, each printing the period it ran at

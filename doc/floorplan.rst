@@ -126,33 +126,59 @@ because row S1 covers the rest of that edge.
 Budgets
 -------
 
+The block is signed off at 117.5 MHz (8.51 ns) and at 125 MHz (8.0 ns) on
+one layout, which is built at 8.0 ns. The port budgets are the
+specification's shares of the period, and the rest is the same at both
+grades.
+
 .. list-table::
    :header-rows: 1
 
    * - budget
-     - derivation
-   * - coefficient read
-     - 6.62 ns from clock to ``A_DOUT`` at slow, times 1.05, plus 0.25 ns
-       uncertainty, 0.32 ns setup of a scan flop and 0.10 ns of wire, is
-       7.62 ns, which leaves 0.9 ns before the macros' early clock
-   * - output ports
-     - 8.51 - 5.5 - 0.25 = 2.76 ns for clock to output, buffer and wire to
-       the east pin, and the same for ``res_out_ready`` to the output
-       register's enable
-   * - input ports
-     - 8.51 - 3.4 - 0.25 = 4.86 ns from the west pins to the first flop, and
-       from the ready register to its pin
-   * - test pins
-     - half the period of their clock (25 ns at 20 MHz, 10 ns in shift),
-       counted from the falling edge for ``tdo``
-   * - bank select
-     - one cycle for up to 2.2 mm of wire and a six-way AND-OR
-   * - macro input hold
-     - up to 1.0 ns at slow and 0.4 ns at fast; each input bus is driven
-       from one register set per lane, so hold is fixed on the trunk
-   * - static IR
-     - 2% at 1.25 times the full-rate power is 1.6% at full-rate power,
-       because static drop scales with current, or 17.3 mV at 1.08 V
+     - 117.5 MHz
+     - 125 MHz
+   * - coefficient read: 6.62 ns from clock to ``A_DOUT`` at slow, times
+       1.05, plus 0.25 ns uncertainty, 0.32 ns setup of a scan flop and
+       0.10 ns of wire, is 7.62 ns, and the rest of the period is left
+       before the macros' early clock
+     - 0.89 ns
+     - 0.38 ns
+   * - output ports: period less the output delay (65%) and uncertainty,
+       for clock to output, buffer and wire to the east pin, and the same
+       for ``res_out_ready`` to the output register's enable
+     - 8.51 - 5.5 - 0.25 = 2.76 ns
+     - 8.0 - 5.2 - 0.25 = 2.55 ns
+   * - input ports: period less the input delay (40%) and uncertainty,
+       from the west pins to the first flop, and from the ready register
+       to its pin
+     - 8.51 - 3.4 - 0.25 = 4.86 ns
+     - 8.0 - 3.2 - 0.25 = 4.55 ns
+   * - reset and crossing bounds: one ``clk_core`` period of the fast
+       grade
+     - 8.0 ns
+     - 8.0 ns
+   * - test pins: half the period of their clock (25 ns at 20 MHz, 10 ns
+       in shift), counted from the falling edge for ``tdo``
+     - same
+     - same
+   * - bank select: one cycle for up to 2.2 mm of wire and a six-way
+       AND-OR
+     - same
+     - same
+   * - macro input hold: up to 1.0 ns at slow and 0.4 ns at fast; each
+       input bus is driven from one register set per lane, so hold is
+       fixed on the trunk
+     - same
+     - same
+   * - static IR: 2% at 1.25 times the full-rate power is 1.6% at
+       full-rate power, because static drop scales with current, or
+       17.3 mV at 1.08 V; the workload runs at the grade's clock
+     - 1.6%
+     - 1.6%
+   * - standard cells after routing: the core of 4,971,601 um2 at 53.5%,
+       less 1,922,843 um2 of macros
+     - 736,964 um2
+     - 736,964 um2
 
 Clock
 -----

@@ -22,7 +22,7 @@ Ports
      - 1
      -
      - west
-     - core clock, 117.5 MHz
+     - core clock, 117.5 MHz (standard grade) or 125 MHz (fast grade)
    * - ``rst_core_n``
      - in
      - 1

@@ -7,7 +7,10 @@ leakage estimate, the stored complex coefficient of that bin and scan angle
 times the transmit-monitor reference, and then moves the coefficient by a
 normalized LMS step on the residual. The block is one flat level,
 ``keitele_tlc``, in IHP SG13G2, clocked by ``clk_core`` at 117.5 MHz
-(8.51 ns). Production test uses full muxed-D scan, a March C- memory BIST
+(8.51 ns) in the standard grade and at 125 MHz (8.0 ns) in the fast grade,
+which share one layout. The port budgets are shares of the period, and
+both grades' figures are in the document Floorplan and clocking.
+Production test uses full muxed-D scan, a March C- memory BIST
 over all 14 SRAM macros and an IEEE 1149.1 TAP.
 
 The ports, the configuration packet and the TAP registers are given in
