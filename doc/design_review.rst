@@ -351,3 +351,66 @@ the same way, by another reviewer, before any RTL change (R36 onwards).
        the gate-level testbench.
      - the fast grade's bench, power and IR, and MBIST runs through the
        TAP, each printing the period it ran at
+   * - R36
+     - high
+     - The ``g`` split adds the high half at the start of the normalizing
+       shift. The carry from bit 16 to bit 32 takes 3.42 ns in release
+       1.1's adder, and the shift and clamp stage has +2.95 ns at 8.0 ns,
+       so ``ti_8`` and ``tq_8`` would miss by about 0.4 ns. (Run p04 placed
+       that split: -1.34 ns at ``tq_8``.)
+     - Carry select at edge 7: the high half is added for both carries in
+       the same stage as the low half, and edge 7 registers both sums, so
+       the next stage starts with a 16-bit multiplexer on the registered
+       carry. The flop count is the same (50 bits a component).
+     - placed timing at 8.0 ns on ``gi_*_7``, ``gq_*_7``, ``ti_8`` and
+       ``tq_8``; every bench run at both grades; the split's arithmetic
+       proved equal to the 33-bit sum
+   * - R37
+     - medium
+     - The power update is left to repair, but its cause is placement.
+       Lane 1's power macro (MX) has its ``A_DOUT`` pins on its top edge,
+       and its capture bank sat below the macro, so the read path went
+       round the macro twice (0.89 and 0.50 ns of wire). Lane 0's bank is
+       on its pin side and has +0.076 ns.
+     - The capture flops of all 14 macros are fixed at their ``A_DOUT``
+       pins through global placement, so that the decode and smoothing
+       logic is placed on the pin side.
+     - placed timing at 8.0 ns on ``p_new_3``; slack check of the 125 MHz
+       sign-off
+   * - R38
+     - low
+     - The residual's final adder is spread too. Lane 0's edge 4
+       carry-save registers lie over x 577 to 1,553 um and ``res_data``
+       at x 1,601 to 1,709 um, and the -0.049 ns path carries about
+       0.5 ns of repeated wire.
+     - The residual stage is left to repair at 8.0 ns, and a placement
+       region for each lane's edge 4 to 5 stage is the next step if it
+       misses.
+     - placed and routed timing at 8.0 ns on ``res_data``
+   * - R39
+     - medium
+     - The 125 MHz configuration shares ``design.json``, whose first clock
+       gives every bench run and the power workload ``+period_ns=8.51``,
+       so its bench, gate-level runs and IR would all run at 117.5 MHz.
+     - The 125 MHz configuration reads its own design description, made
+       from ``design.json`` with ``clk_core`` at 8.0 ns.
+     - the 125 MHz bench and power runs (``+period_ns=8.0`` in each run's
+       command)
+   * - R40
+     - medium
+     - ``make signoff`` still runs the freeze ECO, which patches a copy of
+       sources that already carry the patch and compares against a
+       database that is no longer release 1.0's.
+     - The ECO's targets, patch and configuration leave main with the fold,
+       and release 1.1 is rebuilt from its own commit.
+     - ``make signoff`` on a clean checkout gives the verdicts of the two
+       grades and nothing else
+   * - R41
+     - low
+     - The hand-off set and the documents stay single-grade: one SDC and
+       one set of Liberty views at 8.51 ns, and the MBIST run time of
+       174 us in the integration notes.
+     - The hand-off set gives SDC and timing views for each grade with
+       read-back, and the specification, interface and integration notes
+       give both grades.
+     - ``make views`` and its read-back for both grades

@@ -184,8 +184,12 @@ Clock
 -----
 
 One tree is built from the west-edge pin. The macros' clock pins are placed
-0.3 to 0.5 ns ahead of the mean register arrival, which adds to the read
-path's slack and to the macros' input hold. The registers on port paths
+about 0.7 ns ahead of the mean register arrival at slow, which adds to the
+read path's slack and to the macros' input hold. The macro trees leave the
+register tree at the port, so a read pays OCV on both clocks' whole
+insertion (about 0.27 ns at 2.9 ns), and the lead covers it. The capture
+flops of each macro are fixed beside its ``A_DOUT`` pins during global
+placement. The registers on port paths
 stay within the sign-off skew window of the mean. The kit's fanout limit of
 8 holds on the tree too.
 

@@ -235,10 +235,10 @@ and each lane runs the same stages for its bin.
      - ``g`` partial products
    * - 7
      -
-     - ``g`` final adder
+     - ``g`` final adder: low half, and high half for both carries
    * - 8
      -
-     - normalizing shift
+     - high half selected by the low half's carry, normalizing shift
    * - 9
      -
      - ``c + t`` with saturation: port B coefficient registers

@@ -104,8 +104,10 @@ paths. Endpoints are grouped by register bus.
    * - power update
      - ``u_power1.p_new_3[29]``
      - -0.176 ns
-     - 0.9 ns of repeated net after the read register's decode, then a
-       36-bit addition mapped as a carry chain
+     - capture bank below a macro whose ``A_DOUT`` pins are on its top
+       edge, so the read path goes round the macro twice (0.89 and
+       0.50 ns of repeated net), then a 36-bit addition mapped as a carry
+       chain
    * - coefficient read
      - ``u_lane1.u_coef5.rd_data[29]``
      - -0.106 ns
@@ -115,7 +117,8 @@ paths. Endpoints are grouped by register bus.
    * - residual final adder
      - ``u_lane0.res_data[29]``
      - -0.049 ns
-     - 34-bit addition mapped as a carry chain
+     - 34-bit addition mapped as a carry chain, from carry-save registers
+       spread over 1 mm of the channel (0.5 ns of repeated net)
    * - ``res_out_ready``
      - ``u_output.head_q[59]``
      - +0.28 ns
@@ -150,9 +153,9 @@ does not help: the flow's mapping script has no place for it, and ABC
 drops a target that its critical path cannot meet. Keeping the adders
 apart until mapping (run p02) restored their structure but moved the
 recovery onto the logic around them, and the power update got worse at
-placement (-0.78 ns). A carry-select adder (run p03) was recovered into an
-incrementer chain. The logic depth of a stage is therefore bounded by where
-the registers are, not by the adder's written structure.
+placement (-0.78 ns). A carry-select adder inside one stage (run p03) was mapped into a chain of
+about 20 gates (4.6 ns) as well. The logic depth of a stage is therefore
+bounded by where the registers are, not by the adder's written structure.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -183,17 +186,20 @@ Changes
      - change
      - class
    * - RTL
-     - The ``g`` final adder is spread over edges 7 and 8. Edge 7 registers
-       the low 17 bits of ``g`` with their carry and the high 16 bits of
-       the carry-save pair; the high half is added at the start of the
-       normalizing shift. Every edge of the pipeline table stays where it
-       is.
+     - The ``g`` final adder is spread over edges 6 to 8 as a carry-select
+       adder. The stage to edge 7 adds the low 17 bits and, beside them,
+       the high 16 bits once for each carry, and edge 7 registers the low
+       sum, its carry and both high sums. The stage to edge 8 starts with
+       a 16-bit multiplexer on the registered carry, then the normalizing
+       shift. Every edge of the pipeline table stays where it is, and edge
+       7 holds 50 bits a component instead of 33.
      - ``g`` adder
    * - placement
-     - After global placement, the capture flops of each coefficient
-       macro are placed at their ``A_DOUT`` pins and legalized there, as
-       the specification's pipeline table has them.
-     - coefficient read
+     - The capture flops of all 14 macros are fixed beside their
+       ``A_DOUT`` pins through global placement and legalized there, as
+       the specification's pipeline table has them. The logic that they
+       feed is then placed on each macro's pin side.
+     - coefficient read, power update
    * - clock tree
      - The macro clock pins lead the mean register arrival by 0.7 ns
        instead of 0.4 ns, which pays the macro read's OCV. The worst
@@ -202,16 +208,27 @@ Changes
      - coefficient read
    * - repair
      - Setup repair targets 8.0 ns at slow. Hold repair is release 1.1's.
-     - power update, residual
+     - residual
    * - sign-off
      - One SDC, ``CORE_PERIOD_NS`` from each configuration's modes; bounds
-       of 8.0 ns.
+       of 8.0 ns. The 125 MHz configuration reads a design description
+       with ``clk_core`` at 8.0 ns, so its bench and power runs are timed
+       at its own period.
      -
 
-The ``g`` split adds four register buses of 17 bits, 68 scan flops or
-about 4,400 um2. With the power update and the residual adder left to
-repair, the layout should stay under the cell budget with room for the
-clock and hold cells.
+Adding the high half at the start of the shift stage instead (run p04)
+put the carry chain from bit 16 to bit 32 ahead of the shift and clamp,
+and ``tq_8`` missed by 1.34 ns at placement. The split's arithmetic was
+proved equal to the 33-bit sum for all operands.
+
+The residual's final adder is left to repair. Its edges are fixed at 4 and
+5, and its neighbouring stages are within 0.2 ns at 8.0 ns. If it misses
+after routing, a placement region for each lane's edge 4 to 5 stage is
+the next step.
+
+The split adds 68 scan flops and two 16-bit adders a lane, about 6,000
+um2, which leaves about 14,000 um2 of the cell budget for the clock and
+hold cells and repair.
 
 Not changed: the floorplan (outline, macro rows, channels, pins, supply
 taps, power grid), the residual at edge 6, the power writes at edge 5 and

@@ -94,34 +94,66 @@ module tlc_nlms_update (
   end
 
   // edge 7
-  logic [32:0] gi_7;
-  logic [32:0] gq_7;
+  // The high half of g is added for both carries from the low half, and
+  // the registered carry selects one at the start of the next stage.
+  logic [16:0] gi_low_7;
+  logic [16:0] gq_low_7;
+  logic        gi_carry_7;
+  logic        gq_carry_7;
+  logic [15:0] gi_high_7 [2];
+  logic [15:0] gq_high_7 [2];
   logic [5:0]  shift_7;
   logic [31:0] c_7;
+
+  logic [17:0] gi_low;
+  logic [17:0] gq_low;
+  logic [15:0] gi_high [2];
+  logic [15:0] gq_high [2];
+
+  tlc_prefix_adder #(.WIDTH(18)) u_adder_i (
+    .a        ({1'b0, sum_i_6[16:0]}),
+    .b        ({1'b0, carry_i_6[16:0]}),
+    .carry_in (1'b0),
+    .sum      (gi_low)
+  );
+
+  tlc_prefix_adder #(.WIDTH(18)) u_adder_q (
+    .a        ({1'b0, sum_q_6[16:0]}),
+    .b        ({1'b0, carry_q_6[16:0]}),
+    .carry_in (1'b0),
+    .sum      (gq_low)
+  );
+
+  for (genvar carry = 0; carry < 2; carry++) begin : high
+    tlc_prefix_adder #(.WIDTH(16)) u_adder_i (
+      .a        (sum_i_6[32:17]),
+      .b        (carry_i_6[32:17]),
+      .carry_in (1'(carry)),
+      .sum      (gi_high[carry])
+    );
+
+    tlc_prefix_adder #(.WIDTH(16)) u_adder_q (
+      .a        (sum_q_6[32:17]),
+      .b        (carry_q_6[32:17]),
+      .carry_in (1'(carry)),
+      .sum      (gq_high[carry])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    {gi_carry_7, gi_low_7} <= gi_low;
+    {gq_carry_7, gq_low_7} <= gq_low;
+    gi_high_7 <= gi_high;
+    gq_high_7 <= gq_high;
+    shift_7 <= shift_6;
+    c_7 <= c_6;
+  end
 
   logic [32:0] gi;
   logic [32:0] gq;
 
-  tlc_prefix_adder #(.WIDTH(33)) u_adder_i (
-    .a        (sum_i_6),
-    .b        (carry_i_6),
-    .carry_in (1'b0),
-    .sum      (gi)
-  );
-
-  tlc_prefix_adder #(.WIDTH(33)) u_adder_q (
-    .a        (sum_q_6),
-    .b        (carry_q_6),
-    .carry_in (1'b0),
-    .sum      (gq)
-  );
-
-  always_ff @(posedge clk) begin
-    gi_7 <= gi;
-    gq_7 <= gq;
-    shift_7 <= shift_6;
-    c_7 <= c_6;
-  end
+  assign gi = {gi_high_7[gi_carry_7], gi_low_7};
+  assign gq = {gq_high_7[gq_carry_7], gq_low_7};
 
   // Shifting {g, 0} right by s gives floor(g / 2^(s-1)), or 2g for s = 0,
   // so adding its low bit while halving in the next stage equals
@@ -137,8 +169,8 @@ module tlc_nlms_update (
   logic [33:0] shifted_i;
   logic [33:0] shifted_q;
 
-  assign shifted_i = $signed({gi_7, 1'b0}) >>> shift_7;
-  assign shifted_q = $signed({gq_7, 1'b0}) >>> shift_7;
+  assign shifted_i = $signed({gi, 1'b0}) >>> shift_7;
+  assign shifted_q = $signed({gq, 1'b0}) >>> shift_7;
 
   // edge 8
   logic [17:0] ti_8;

@@ -308,11 +308,13 @@ proc measured {delay before after count} {
 }
 
 # macro lead
-# Every macro clock pin is brought to 0.4 ns ahead of the mean register
-# arrival at the slow corner. Stages after each macro root first delay the
+# Every macro clock pin is brought to 0.7 ns ahead of the mean register
+# arrival at the slow corner. The macro trees leave the register tree at the
+# port, so a read pays OCV on both clocks' whole insertion, about 0.27 ns,
+# and the lead covers it. Stages after each macro root first delay the
 # latest macro of its half to that time, and stages ahead of each gate then
 # delay the others.
-set macro_lead 0.4
+set macro_lead 0.7
 set stage_delay 0.1
 set delay_stages 0
 set target [expr {[register_mean clk_core] - $macro_lead}]
