@@ -230,3 +230,48 @@ A record of each run is in the file named in the first column.
      - 0
      - 0
      - 717,025
+   * - ``p01_p05_125_placement`` (p01)
+     - 5c24766
+     - release 1.1's sources at 8.0 ns, placement and clock tree
+     - -0.17 placed, +0.166 after the tree's repair (estimate)
+     - -0.64 placed
+     - not timed
+     - not routed
+     - not routed
+     - 705,829 after the tree
+   * - ``p01_p05_125_placement`` (p02)
+     - 5c24766 and a synthesis change
+     - adders kept apart until mapping, placement
+     - -0.78
+     - -4.87
+     - not timed
+     - not routed
+     - not routed
+     - 664,241 placed
+   * - ``p01_p05_125_placement`` (p03)
+     - 5c24766 and an adder change
+     - carry-select adders, placement
+     - -0.19
+     - -0.68
+     - not timed
+     - not routed
+     - not routed
+     - 660,046 placed
+   * - ``p01_p05_125_placement`` (p04)
+     - before 02dd51d
+     - ``g`` split with the high half after edge 7, placement
+     - -1.34
+     - -64.87
+     - not timed
+     - not routed
+     - not routed
+     - 664,417 placed
+   * - ``p01_p05_125_placement`` (p05)
+     - 02dd51d
+     - carry select at edge 7, capture flops fixed at their pins, placement
+     - -0.21
+     - -2.87
+     - not timed
+     - not routed
+     - not routed
+     - 662,913 placed
