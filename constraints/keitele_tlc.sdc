@@ -9,8 +9,30 @@ if {$mode ni {func shift capture bist jtag flow}} {
   error "keitele_tlc.sdc: unknown mode '$mode'"
 }
 
+# speed grade
+# One layout is signed off at 117.5 and 125 MHz. The environment gives the
+# grade's clk_core period, and the spectrum and residual budgets are the
+# specification's 40% and 65% of it, rounded down to 0.1 ns.
+if {![info exists ::env(CORE_PERIOD_NS)]} {
+  error "keitele_tlc.sdc: CORE_PERIOD_NS is not set (8.51 or 8.0)"
+}
+set grade_budgets {8.51 {3.4 5.5} 8.0 {3.2 5.2}}
+set core_period {}
+foreach {period budgets} $grade_budgets {
+  if {[string is double -strict $::env(CORE_PERIOD_NS)] && $::env(CORE_PERIOD_NS) == $period} {
+    set core_period $period
+    lassign $budgets spectrum_budget residual_budget
+  }
+}
+if {$core_period eq {}} {
+  error "keitele_tlc.sdc: CORE_PERIOD_NS '$::env(CORE_PERIOD_NS)' is neither 8.51 nor 8.0"
+}
+
+# Crossings and the reset release are bounded to one period of the faster
+# grade at both grades, so the same layout meets both.
+set crossing_bound 8.0
+
 # clocks
-set core_period 8.51
 set tap_period 50.0
 if {$mode eq "shift"} {
   set core_period 20.0
@@ -57,8 +79,6 @@ set core_clock [at_mean_arrival clk_core]
 set tap_clock [at_mean_arrival tck]
 
 # spectrum input, west edge
-set spectrum_budget 3.4
-set residual_budget 5.5
 if {$mode eq "shift"} {
   set spectrum_budget [expr {0.40 * $core_period}]
   set residual_budget [expr {0.65 * $core_period}]
@@ -94,9 +114,9 @@ set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 
 # asynchronous resets
 # rst_core_n and trst_n assert asynchronously, and rst_core_n releases
-# through its synchronizer. Their paths are bounded to one clk_core period
-# and their removal checks are cut.
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports {rst_core_n trst_n}]
+# through its synchronizer. Their paths are bounded and their removal
+# checks are cut.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_core_n trst_n}]
 set_false_path -hold -from [get_ports {rst_core_n trst_n}]
 # trst_n also forces tdo low through a gate. The tester does not sample
 # tdo while it holds the TAP in reset, so that path is not timed.
@@ -106,11 +126,11 @@ set_false_path -from [get_ports trst_n] -to [get_ports tdo]
 # Outside shift the clocks are asynchronous. Mode bits, the BIST start
 # request, its acknowledge, done and the alignment error pass through
 # two-flop synchronizers, and the fail bits are read only while the
-# synchronized done holds them still, so each crossing is bounded to one
-# clk_core period with its hold check cut.
+# synchronized done holds them still, so each crossing is bounded with its
+# hold check cut.
 if {$mode ne "shift"} {
-  set_max_delay 8.51 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_core]
-  set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks tck]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_core]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks tck]
   set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tck]
 }

@@ -9,6 +9,8 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
 export SDC_FILE = $(PROJECT_DIR)/constraints/keitele_tlc.sdc
+# the layout is built at the 125 MHz grade and signed off at both
+export CORE_PERIOD_NS ?= 8.0
 
 # macros
 # The kit's SRAM Liberty is used because the flow's copies give DOUT's
