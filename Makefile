@@ -11,6 +11,11 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 SDC := constraints/keitele_tlc.sdc
+SHARED_CONFIG := signoff/keitele_tlc.shared.toml
+# Each speed grade is a sign-off configuration of its own name on the one
+# layout, and its modes give the clk_core period. Every grade but the first
+# has its design file written from design.json with that period.
+GRADES := keitele_tlc keitele_tlc_125
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 export BUILD_DIR := $(BUILD)
@@ -22,7 +27,8 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
   WORK_HOME=$(CURDIR)/$(BUILD)/orfs RESULTS_DIR=$(CURDIR)/$(BUILD) LOG_DIR=$(CURDIR)/$(LOGS) \
   REPORTS_DIR=$(CURDIR)/$(REPORTS) OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects NUM_CORES=$(THREADS)
 
-.PHONY: all synth floorplan scan pdn supply-taps place reports picture check early bench ci cts grt route eco final signoff clean FORCE
+.PHONY: all synth floorplan scan pdn supply-taps place reports picture check early grade-designs bench bench-125 ci cts \
+  grt route eco final signoff clean FORCE
 
 all: reports picture check
 
@@ -39,7 +45,7 @@ endef
 $(eval $(call stamp,synth,design.json $(RTL) flow/config.mk $(SDC) flow/scripts/synth_keep.tcl flow/scripts/unit_synth.tcl flow/scripts/unit_cells.tcl))
 $(eval $(call stamp,floorplan,$(BUILD)/1_synth.odb flow/scripts/open.tcl flow/scripts/rc.tcl flow/scripts/floorplan.tcl flow/scripts/freeze.tcl $(SDC)))
 $(eval $(call stamp,scan,$(BUILD)/2_floorplan.odb flow/scripts/open.tcl flow/scripts/rc.tcl flow/scripts/scan.tcl $(SDC)))
-$(eval $(call stamp,pdn,$(BUILD)/3_scan.odb flow/scripts/open.tcl flow/scripts/rc.tcl flow/scripts/checks.tcl flow/scripts/pdn.tcl $(SDC) signoff/keitele_tlc.toml))
+$(eval $(call stamp,pdn,$(BUILD)/3_scan.odb flow/scripts/open.tcl flow/scripts/rc.tcl flow/scripts/checks.tcl flow/scripts/pdn.tcl $(SDC) $(SHARED_CONFIG)))
 $(eval $(call stamp,place,$(BUILD)/3_pdn.odb flow/scripts/open.tcl flow/scripts/rc.tcl flow/scripts/place.tcl $(SDC)))
 $(eval $(call stamp,reports,$(BUILD)/4_place.odb flow/scripts/open.tcl flow/scripts/rc.tcl flow/scripts/report_place.tcl $(SDC)))
 $(eval $(call stamp,picture,$(BUILD)/4_place.def flow/scripts/picture.py))
@@ -79,13 +85,14 @@ $(BUILD)/3_pdn.odb: $(STAMPS)/pdn.hash
 	( time $(OPENROAD) flow/scripts/pdn.tcl ) 2>&1 | tee $(LOGS)/3_pdn.log
 
 # The power grid stage writes the supply taps that its straps give, and
-# fails while the sign-off configuration names others. This copies them in.
+# fails while the sign-off configurations name others. This copies them
+# into the part that both grades include.
 supply-taps:
 	python3 -c 'import re, sys; taps = open(sys.argv[1]).read(); config = open(sys.argv[2]).read(); \
 	  lines = dict(line.split(" = ", 1) for line in taps.splitlines()); \
 	  config = re.sub(r"^(sources\.(VDD|VSS)) = .*$$", lambda m: m.group(1) + " = " + lines[m.group(1)], config, flags=re.M); \
-	  open(sys.argv[2], "w").write(config)' $(BUILD)/supply_taps.toml signoff/keitele_tlc.toml
-	grep '^sources' signoff/keitele_tlc.toml
+	  open(sys.argv[2], "w").write(config)' $(BUILD)/supply_taps.toml $(SHARED_CONFIG)
+	grep '^sources' $(SHARED_CONFIG)
 
 $(BUILD)/4_place.odb $(BUILD)/4_place.def &: $(STAMPS)/place.hash
 	( time $(OPENROAD) flow/scripts/place.tcl ) 2>&1 | tee $(LOGS)/4_place.log
@@ -108,21 +115,30 @@ check: $(BUILD)/4_place.odb
 early: $(BUILD)/4_place.odb
 	( time signoff run signoff/keitele_tlc.toml -j $(THREADS) --early $(BUILD)/4_place.odb ) 2>&1 | tee $(LOGS)/early.log
 
+# speed grades
+grade-designs:
+	for grade in $(GRADES); do python3 scripts/grade_design.py signoff/$$grade.toml; done
+
 # sign-off
 bench:
 	mkdir -p $(LOGS)
 	( time signoff run signoff/keitele_tlc.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_bench ) 2>&1 \
 	  | tee $(LOGS)/bench.log
 
-# bench, flow through placement and
-# chain stitching, own checks and the early sign-off run, each timed
+bench-125: grade-designs
+	mkdir -p $(LOGS)
+	( time signoff run signoff/keitele_tlc_125.toml -j $(THREADS) --only lock,design,bench --out build/signoff_bench_125 ) 2>&1 \
+	  | tee $(LOGS)/bench_125.log
+
+# bench at both grades, flow through placement and chain stitching, own
+# checks and the early sign-off run, each timed
 ci:
-	@for target in bench synth floorplan scan pdn place reports check stitch chains-check early; do \
+	@for target in bench bench-125 synth floorplan scan pdn place reports check stitch chains-check early; do \
 	  start=$$SECONDS; \
 	  $(MAKE) --no-print-directory $$target; \
 	  echo "ci: $$target took $$((SECONDS - start)) s"; \
 	done
-	@echo "11 passed, 0 failed"
+	@echo "12 passed, 0 failed"
 
 # clock tree, routing, ECO, fill and GDS
 cts: $(BUILD)/5_cts.odb
@@ -154,27 +170,46 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gd
 $(BUILD)/6_final.png: $(STAMPS)/routed_picture.hash
 	klayout -zz -rd def_file=$(BUILD)/6_final.def -rd png_file=$@ -r flow/scripts/picture.py
 
-# sign-off: every stage to GDS, the command, then the project's own checks
-# on the final netlist
-# The checks run whatever the command's verdict, and the target fails at
-# the end if any of them failed.
-PROJECT_CHECKS := chains-check tap-description scan-sim scan-exit-sim trst-shift-sim scan-exit-sim-4state \
-  trst-shift-sim-4state gate-sim mbist-gate-sim \
-  hold-share utilization ir-shift
+# sign-off: every stage to GDS, both grades' sign-off side by side on the
+# layout, then the project's own checks on the final netlist
+# The checks run whatever the verdicts, and those whose figure depends on
+# the clk_core period run once at each grade. The target fails at the end
+# if any run or check failed. Each run takes at most 7 jobs, so that the
+# two together stay within the 15 cores.
+GRADE_CHECKS := scan-exit-sim trst-shift-sim scan-exit-sim-4state trst-shift-sim-4state gate-sim mbist-gate-sim
+PROJECT_CHECKS := chains-check tap-description scan-sim hold-share utilization ir-shift $(GRADE_CHECKS)
+SIGNOFF_JOBS ?= $(shell echo $$(( $(THREADS) < 7 ? $(THREADS) : 7 )))
 
 .PHONY: release-signoff
 
 signoff: all final $(BUILD)/6_final.png views pd-reports
 	$(MAKE) --no-print-directory release-signoff
 
-release-signoff:
+release-signoff: grade-designs
+	mkdir -p $(LOGS)
 	status=0; \
-	( time signoff run signoff/keitele_tlc.toml -D layout=$(BUILD) -j $(THREADS) ) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
-	for check in $(PROJECT_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD)/6_final.v GATE_NETLIST=$(BUILD)/6_final.v \
-	    CHECK_OUT=$(BUILD)/checks || { echo "release-signoff: $$check failed"; status=1; }; \
+	pids=; \
+	for grade in $(GRADES); do \
+	  ( time signoff run signoff/$$grade.toml -D layout=$(BUILD) -j $(SIGNOFF_JOBS) ) > $(LOGS)/signoff_$$grade.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(GRADES); do \
+	  echo "release-signoff: $$grade: $$(grep -h '^SIGNOFF ' $(LOGS)/signoff_$$grade.log | tail -n 1)"; \
+	done; \
+	for check in $(filter-out $(GRADE_CHECKS),$(PROJECT_CHECKS)); do \
+	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD)/6_final.v CHECK_OUT=$(BUILD)/checks \
+	    DFT_WORK=$(BUILD)/checks/dft || { echo "release-signoff: $$check failed"; status=1; }; \
+	done; \
+	for grade in $(GRADES); do \
+	  period=$$(python3 scripts/grade_design.py --period signoff/$$grade.toml); \
+	  for check in $(GRADE_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD)/6_final.v GATE_NETLIST=$(BUILD)/6_final.v \
+	      CHECK_OUT=$(BUILD)/checks/$$grade DFT_WORK=$(BUILD)/checks/$$grade/dft CORE_PERIOD_NS_CHECK=$$period \
+	      || { echo "release-signoff: $$check at $$period ns failed"; status=1; }; \
+	  done; \
 	done; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD) build/signoff_bench
+	rm -rf $(BUILD) build/signoff_bench build/signoff_bench_125 build/grades

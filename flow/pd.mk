@@ -61,7 +61,7 @@ views-check:
 # The database is only read, never built from here, so a missing one
 # fails the check.
 FINAL_DB ?= $(BUILD)/6_final.odb
-IR_CONFIG ?= signoff/keitele_tlc.toml
+IR_CONFIG ?= $(SHARED_CONFIG)
 CHECK_OUT ?= build/pd_checks
 
 hold-share:
