@@ -1,8 +1,9 @@
 `timescale 1ns/1ps
 module gate_tb;
 
-  localparam real CORE_PERIOD_NS = 8.51;
   localparam real TCK_PERIOD_NS = 50.0;
+  localparam int MBIST_TIMEOUT_CYCLES = 117_500;
+  localparam int TIMEOUT_CYCLES = 235_000;
   localparam logic [3:0] IR_MBIST_RUN = 4'b0100;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b0101;
 
@@ -41,7 +42,13 @@ module gate_tb;
     .scan_out       (scan_out)
   );
 
-  always #(CORE_PERIOD_NS / 2.0) clk_core = ~clk_core;
+  // clk_core period from +period_ns, which the macro models read too
+  real core_period_ns = 0.0;
+
+  initial begin
+    wait (core_period_ns > 0.0);
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
 
   initial begin
     #3.3;
@@ -135,8 +142,8 @@ module gate_tb;
       reads++;
       if (!status[0] && status[15:1] !== '0)
         fail($sformatf("status %h read while done is 0", status[15:0]));
-      if ($realtime - started > 1_000_000.0) begin
-        fail("MBIST done not seen within 1 ms");
+      if ($realtime - started > MBIST_TIMEOUT_CYCLES * core_period_ns) begin
+        fail($sformatf("MBIST done not seen within %0d clk_core cycles", MBIST_TIMEOUT_CYCLES));
         return;
       end
     end
@@ -150,6 +157,9 @@ module gate_tb;
     logic out;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "reset";
+    if (!$value$plusargs("period_ns=%f", core_period_ns) || core_period_ns <= 0.0)
+      $fatal(1, "gate_sim: no clk_core period given (+period_ns)");
+    $display("gate_sim: clk_core period %0.3f ns", core_period_ns);
 
     // both resets, longer than their minimum of 4 clk_core and 2 tck periods
     repeat (2) @(posedge clk_core);
@@ -180,7 +190,8 @@ module gate_tb;
   end
 
   initial begin
-    #2_000_000;
+    wait (core_period_ns > 0.0);
+    #(TIMEOUT_CYCLES * core_period_ns);
     $fatal(1, "gate_sim: time-out");
   end
 

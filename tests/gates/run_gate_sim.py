@@ -10,7 +10,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent.parent
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(ROOT / "tests/models"))
-from cell_models import annotation_errors, cell_sources  # noqa: E402
+from cell_models import annotation_errors, cell_sources, period_error  # noqa: E402
 
 
 def expected_fails(tap_description, fault):
@@ -49,6 +49,7 @@ def main():
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default="icarus")
     parser.add_argument("--fault", default="", help="macro instance path substring given to +mbist_fault")
     parser.add_argument("--tap", help="TAP description (JSON), for the fail bit of --fault")
+    parser.add_argument("--period-ns", required=True, type=float, help="clk_core period of the speed grade")
     args = parser.parse_args()
     simulator = args.simulator
     work = Path(args.work).resolve() / simulator
@@ -56,7 +57,7 @@ def main():
     try:
         if not Path(args.netlist).exists():
             raise RuntimeError(f"{args.netlist} not found")
-        plusargs = [f"+test={args.test}", "+period_ns=8.51"]
+        plusargs = [f"+test={args.test}", f"+period_ns={args.period_ns}"]
         if args.fault:
             plusargs += [f"+mbist_fault={args.fault}", f"+expect_fail={expected_fails(args.tap, args.fault):x}"]
         netlist = Path(args.netlist).resolve()
@@ -82,12 +83,16 @@ def main():
             print(line)
     for line in (model_errors + sdf_errors)[:10]:
         print(f"gate_sim: {line}")
+    period_fault = period_error(run.stdout, "gate_sim", args.period_ns)
+    if period_fault:
+        print(f"gate_sim: FAIL: {period_fault}")
     print(f"gate_sim: {len(model_errors)} macro model errors")
     if run.returncode != 0:
         last = [line for line in output.splitlines() if line[:1].strip()][-1:] or ["no output"]
         print(f"gate_sim: simulator exit code {run.returncode}: {last[0]}")
-    print(f"gate_sim: {name} on {simulator}, build {built - started:.0f} s, run {finished - built:.0f} s, log {log}")
-    if run.returncode != 0 or "gate_sim: PASS" not in run.stdout or model_errors or sdf_errors:
+    print(f"gate_sim: {name} on {simulator} at {args.period_ns:.3f} ns, build {built - started:.0f} s, "
+          f"run {finished - built:.0f} s, log {log}")
+    if run.returncode != 0 or "gate_sim: PASS" not in run.stdout or model_errors or sdf_errors or period_fault:
         print("gate_sim: FAIL")
         return 1
     print("gate_sim: PASS")

@@ -131,3 +131,13 @@ def cell_sources(simulator, netlist, scope, work):
 
 def annotation_errors(output):
     return [line for line in output.splitlines() if line.startswith(("SDF ERROR", "SDF WARNING"))]
+
+
+def period_error(output, prefix, period_ns):
+    # the clk_core period that the testbench reports must be the one asked for
+    found = re.findall(rf"^{prefix}: clk_core period ([\d.]+) ns$", output, re.M)
+    if len(found) != 1:
+        return f"the testbench reported its clk_core period {len(found)} times"
+    if abs(float(found[0]) - period_ns) > 0.0005:
+        return f"the testbench ran at {found[0]} ns, not at {period_ns:.3f} ns"
+    return None

@@ -10,7 +10,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent.parent
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(ROOT / "tests/models"))
-from cell_models import MACRO_CORE, annotation_errors, cell_sources, escaped, netlist_instances  # noqa: E402
+from cell_models import (MACRO_CORE, annotation_errors, cell_sources, escaped, netlist_instances,  # noqa: E402
+                         period_error)
 
 # test: testbench top, plusarg value, prefix of its report lines
 TESTS = {
@@ -176,8 +177,15 @@ def main():
     parser.add_argument("--simulator", choices=("verilator", "icarus"),
                         help="icarus for the shift, verilator for the scan mode tests by default")
     parser.add_argument("--jobs", type=int, default=4, help="Verilator build jobs")
+    parser.add_argument("--period-ns", type=float,
+                        help="clk_core period of the speed grade, for the scan mode tests; the shift test runs both "
+                             "clocks at 20 ns and takes none")
     args = parser.parse_args()
     top, test, prefix = TESTS[args.test]
+    if test and args.period_ns is None:
+        parser.error(f"--test {args.test} needs --period-ns")
+    if not test and args.period_ns is not None:
+        parser.error("the shift test takes no --period-ns")
     simulator = args.simulator or ("verilator" if test else "icarus")
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
@@ -196,7 +204,7 @@ def main():
         models, tops = cell_sources(simulator, netlist, f"{top}.dut", work)
         sources = [MACRO_CORE, ROOT / f"tests/scan/{top}.sv", netlist, *models]
         includes = [f"-I{work}", f"-I{ROOT / 'tests/scan'}"]
-        plusargs = [f"+test={test}"] if test else []
+        plusargs = [f"+test={test}", f"+period_ns={args.period_ns}"] if test else []
         started = time.time()
         if simulator == "verilator":
             command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "--top-module", top, "-Wno-fatal",
@@ -231,8 +239,12 @@ def main():
         print(f"{prefix}: {line}")
     print(f"{prefix}: {len(model_errors)} macro model errors while watched"
           f"{' or after the checks started' if test else ''}, {other_errors} at other times")
-    print(f"{prefix}: {simulator}, build {built - started:.0f} s, run {finished - built:.0f} s, log {log}")
-    if run.returncode != 0 or f"{prefix}: PASS" not in run.stdout or model_errors or sdf_errors:
+    period_fault = period_error(run.stdout, prefix, args.period_ns) if test else None
+    if period_fault:
+        print(f"{prefix}: FAIL: {period_fault}")
+    clock = f" at {args.period_ns:.3f} ns" if test else ""
+    print(f"{prefix}: {simulator}{clock}, build {built - started:.0f} s, run {finished - built:.0f} s, log {log}")
+    if run.returncode != 0 or f"{prefix}: PASS" not in run.stdout or model_errors or sdf_errors or period_fault:
         print(f"{prefix}: FAIL")
         return 1
     print(f"{prefix}: PASS")

@@ -4,7 +4,6 @@ module scan_mode_tb;
   `include "scan_chains.svh"
 
   localparam real SHIFT_PERIOD_NS = 20.0;
-  localparam real CORE_PERIOD_NS = 8.51;
   localparam real TCK_PERIOD_NS = 50.0;
   localparam int MBIST_CYCLES = 20499;
   localparam int BEATS = 256;
@@ -36,7 +35,13 @@ module scan_mode_tb;
   bit   shift_clocks = 1;
 
   always #(SHIFT_PERIOD_NS / 2.0) shift_clock = ~shift_clock;
-  always #(CORE_PERIOD_NS / 2.0) core_clock = ~core_clock;
+  // clk_core period from +period_ns, which the macro models read too
+  real core_period_ns = 0.0;
+
+  initial begin
+    wait (core_period_ns > 0.0);
+    forever #(core_period_ns / 2.0) core_clock = ~core_clock;
+  end
 
   initial begin
     #3.3;
@@ -241,10 +246,10 @@ module scan_mode_tb;
     mark_macro_checks();
 
     tap_ir(IR_MBIST_STATUS, captured);
-    #(1.15 * MBIST_CYCLES * CORE_PERIOD_NS);
+    #(1.15 * MBIST_CYCLES * core_period_ns);
     tap_dr(16, status);
     check(status[0] === 1'b0, $sformatf("done reads %b after %0.1f us in BIST mode", status[0],
-                                       1.15 * MBIST_CYCLES * CORE_PERIOD_NS / 1000.0));
+                                       1.15 * MBIST_CYCLES * core_period_ns / 1000.0));
     check(status[15:1] === '0, $sformatf("fail bits and alignment error read %b", status[15:1]));
   endtask
 
@@ -377,7 +382,8 @@ module scan_mode_tb;
   endtask
 
   initial begin
-    #(2.0 * MBIST_CYCLES * CORE_PERIOD_NS);
+    wait (core_period_ns > 0.0);
+    #(2.0 * MBIST_CYCLES * core_period_ns);
     $fatal(1, "%s: time-out", prefix);
   end
 
@@ -385,6 +391,9 @@ module scan_mode_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "none";
     prefix = {"scan_", test_name};
+    if (!$value$plusargs("period_ns=%f", core_period_ns) || core_period_ns <= 0.0)
+      $fatal(1, "%s: no clk_core period given (+period_ns)", prefix);
+    $display("%s: clk_core period %0.3f ns", prefix, core_period_ns);
     if (test_name == "exit")
       scan_exit();
     else if (test_name == "trst")
