@@ -21,41 +21,47 @@ $(eval $(call stage_report,6_grt,global_route))
 $(eval $(call stage_report,6_route,extracted))
 $(eval $(call stage_report,6_final,extracted))
 
-# hand-off views, one corner and one mode a session
+# hand-off views, one corner and one mode a session, for each grade
 # The final database is only read, and every view is written again on
 # each call. Only when the same call builds the layout (final, signoff)
 # do the views wait for it. The sessions run one after another, since
-# each writes the same scaled copy of the extraction.
+# each writes the same scaled copy of the extraction. A grade's Liberty,
+# SDC and timing summaries carry its configuration's name, so the
+# 117.5 MHz grade keeps release 1.1's names.
 views: $(TAP_DESCRIPTION) $(if $(filter final signoff,$(MAKECMDGOALS)),final)
 	mkdir -p $(HANDOFF) $(LOGS)
 	cp $(BUILD)/6_final.gds $(HANDOFF)/keitele_tlc.gds
-	for corner in $(VIEW_CORNERS); do \
-	  ( time VIEW_CORNER=$$corner SIGNOFF_MODE=func $(OPENROAD) flow/scripts/views.tcl ) 2>&1 \
-	    | tee $(LOGS)/views_$${corner}_func.log; \
-	done
-	for mode in $(VIEW_MODES); do \
-	  for corner in slow fast; do \
-	    ( time VIEW_CORNER=$$corner SIGNOFF_MODE=$$mode $(OPENROAD) flow/scripts/views.tcl ) 2>&1 \
-	      | tee $(LOGS)/views_$${corner}_$$mode.log; \
-	  done; \
-	done
-	for mode in func $(VIEW_MODES); do \
+	for grade in $(GRADES); do \
+	  period=$$(python3 scripts/grade_design.py --period signoff/$$grade.toml); \
+	  export VIEW_NAME=$$grade CORE_PERIOD_NS=$$period; \
 	  for corner in $(VIEW_CORNERS); do \
-	    ( time VIEW_CORNER=$$corner SIGNOFF_MODE=$$mode $(OPENROAD) flow/scripts/timing_summary.tcl ) 2>&1 \
-	      | tee $(LOGS)/timing_$${corner}_$$mode.log; \
+	    ( time VIEW_CORNER=$$corner SIGNOFF_MODE=func $(OPENROAD) flow/scripts/views.tcl ) 2>&1 \
+	      | tee $(LOGS)/views_$${grade}_$${corner}_func.log; \
 	  done; \
-	  ( echo "keitele_tlc $$mode mode, final layout with extracted parasitics, slack in ns"; echo; \
-	    printf '%-6s %10s %10s\n' corner setup hold; \
-	    for corner in $(VIEW_CORNERS); do head -n 1 $(BUILD)/objects/keitele_tlc_timing_$${mode}_$$corner.rpt; done; \
-	    for corner in $(VIEW_CORNERS); do tail -n +2 $(BUILD)/objects/keitele_tlc_timing_$${mode}_$$corner.rpt; done \
-	  ) > $(HANDOFF)/keitele_tlc_$${mode}_timing.rpt; \
+	  for mode in $(VIEW_MODES); do \
+	    for corner in slow fast; do \
+	      ( time VIEW_CORNER=$$corner SIGNOFF_MODE=$$mode $(OPENROAD) flow/scripts/views.tcl ) 2>&1 \
+	        | tee $(LOGS)/views_$${grade}_$${corner}_$$mode.log; \
+	    done; \
+	  done; \
+	  for mode in func $(VIEW_MODES); do \
+	    for corner in $(VIEW_CORNERS); do \
+	      ( time VIEW_CORNER=$$corner SIGNOFF_MODE=$$mode $(OPENROAD) flow/scripts/timing_summary.tcl ) 2>&1 \
+	        | tee $(LOGS)/timing_$${grade}_$${corner}_$$mode.log; \
+	    done; \
+	    ( echo "keitele_tlc $$mode mode at clk_core $$period ns, final layout with extracted parasitics, slack in ns"; \
+	      echo; printf '%-6s %10s %10s\n' corner setup hold; \
+	      for corner in $(VIEW_CORNERS); do head -n 1 $(BUILD)/objects/$${grade}_timing_$${mode}_$$corner.rpt; done; \
+	      for corner in $(VIEW_CORNERS); do tail -n +2 $(BUILD)/objects/$${grade}_timing_$${mode}_$$corner.rpt; done \
+	    ) > $(HANDOFF)/$${grade}_$${mode}_timing.rpt; \
+	  done; \
 	done
 	$(MAKE) --no-print-directory views-check
 
-# read-back of the hand-off set
+# read-back of the hand-off set, every grade
 views-check:
-	( time $(PYTHON_EXE) scripts/check_views.py --build $(BUILD) --threads $(THREADS) ) 2>&1 \
-	  | tee $(LOGS)/check_views.log
+	( time $(PYTHON_EXE) scripts/check_views.py --build $(BUILD) --threads $(THREADS) \
+	  $(foreach grade,$(GRADES),--grade $(grade)) ) 2>&1 | tee $(LOGS)/check_views.log
 
 # own checks on the routed block
 # The database is only read, never built from here, so a missing one

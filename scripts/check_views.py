@@ -5,10 +5,13 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 from collections import defaultdict
 from pathlib import Path
 
 import klayout.db as kdb
+
+from grade_design import grade_period
 
 DESIGN = "keitele_tlc"
 CORNERS = ("slow", "typ", "fast")
@@ -16,6 +19,7 @@ MODES = ("func", "shift", "capture", "bist", "jtag")
 LIBERTY = [("func", corner) for corner in CORNERS] + [
     (mode, corner) for mode in MODES[1:] for corner in ("slow", "fast")]
 SPEF_SCALE = {"slow": "1.12", "typ": "1", "fast": "0.88"}
+SHIFT_PERIOD_NS = 20.0
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 OBSTRUCTED = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"}
 GDS_LAYERS = {8: "Metal1", 10: "Metal2", 30: "Metal3", 50: "Metal4", 67: "Metal5",
@@ -60,12 +64,13 @@ def netlist_ports(path):
     return ports
 
 
-def present(handoff):
+def present(handoff, grades):
     files = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v", "chains.json", "tap.json"]
-    files += [f"{DESIGN}_{mode}_{corner}.lib" for mode, corner in LIBERTY]
     files += [f"{DESIGN}_{corner}.spef" for corner in CORNERS]
-    files += [f"{DESIGN}_{mode}.sdc" for mode in MODES]
-    files += [f"{DESIGN}_{mode}_timing.rpt" for mode in MODES]
+    for view in grades:
+        files += [f"{view}_{mode}_{corner}.lib" for mode, corner in LIBERTY]
+        files += [f"{view}_{mode}.sdc" for mode in MODES]
+        files += [f"{view}_{mode}_timing.rpt" for mode in MODES]
     for name in files:
         path = handoff / name
         if not path.is_file() or path.stat().st_size == 0:
@@ -77,9 +82,10 @@ def present(handoff):
             fail(name, f"not readable as JSON ({error})")
 
 
-def read_back(build, handoff, threads):
+def read_back(build, handoff, threads, grades):
     env = dict(os.environ, BUILD_DIR=str(build),
-               VIEW_LIBS=" ".join(str(handoff / f"{DESIGN}_{mode}_{corner}.lib") for mode, corner in LIBERTY))
+               VIEW_LIBS=" ".join(str(handoff / f"{view}_{mode}_{corner}.lib")
+                                  for view in grades for mode, corner in LIBERTY))
     script = Path(__file__).with_name("check_views.tcl")
     run = subprocess.run(["openroad", "-exit", "-no_init", "-threads", str(threads), str(script)],
                          env=env, capture_output=True, text=True, timeout=1800)
@@ -171,7 +177,7 @@ def check_gds(path, ports, die, lef_pins):
                 fail("GDS", f"label {port} at ({x * layout.dbu:.3f}, {y * layout.dbu:.3f}) lies on no {layer} pin shape")
 
 
-def check_liberty(facts, build, ports):
+def check_liberty(facts, build, ports, view):
     pins = defaultdict(dict)
     arcs = defaultdict(set)
     for name, pin, direction in facts["lib_pin"]:
@@ -186,7 +192,7 @@ def check_liberty(facts, build, ports):
         groups[group_of(port)].append(port)
 
     for mode, corner in LIBERTY:
-        name = f"{DESIGN}_{mode}_{corner}"
+        name = f"{view}_{mode}_{corner}"
         if name not in done:
             fail(name, "not loaded")
             continue
@@ -200,7 +206,7 @@ def check_liberty(facts, build, ports):
             fail(name, f"pin {extra} is not a netlist port")
 
         # arcs that the mode's timing asks for, from the session that wrote the model
-        expected_file = build / "objects" / f"{DESIGN}_views_{mode}_{corner}_arcs.txt"
+        expected_file = build / "objects" / f"{view}_views_{mode}_{corner}_arcs.txt"
         if not expected_file.is_file():
             fail(name, f"no list of timed port groups ({expected_file.name})")
             continue
@@ -237,27 +243,27 @@ def clock_to_output_ns(path):
 
 # Each corner's model is written in its own session, because with several
 # corners loaded the fast model took the slow clock-to-output.
-def check_corner_order(handoff):
+def check_corner_order(handoff, view):
     for mode in MODES:
         corners = [corner for m, corner in LIBERTY if m == mode]
         delays = {}
         for corner in corners:
-            path = handoff / f"{DESIGN}_{mode}_{corner}.lib"
+            path = handoff / f"{view}_{mode}_{corner}.lib"
             if path.is_file():
                 delays[corner] = clock_to_output_ns(path)
         if len(delays) != len(corners) or None in delays.values():
-            fail(f"{DESIGN}_{mode}", "no clock-to-output tables to compare across corners")
+            fail(f"{view}_{mode}", "no clock-to-output tables to compare across corners")
             continue
         order = sorted(corners, key=lambda corner: -delays[corner])
         if order != corners:
-            fail(f"{DESIGN}_{mode}", "mean clock-to-output not slowest at slow and fastest at fast: "
+            fail(f"{view}_{mode}", "mean clock-to-output not slowest at slow and fastest at fast: "
                  + ", ".join(f"{corner} {delays[corner]:.3f} ns" for corner in corners))
         else:
-            print(f"{DESIGN}_{mode}: mean clock-to-output "
+            print(f"{view}_{mode}: mean clock-to-output "
                   + ", ".join(f"{corner} {delays[corner]:.3f} ns" for corner in corners))
 
 
-def check_spef_sdc_timing(handoff):
+def check_spef(handoff):
     for corner in CORNERS:
         path = handoff / f"{DESIGN}_{corner}.spef"
         if not path.is_file():
@@ -268,14 +274,26 @@ def check_spef_sdc_timing(handoff):
             fail(path.name, "no *DESIGN line for the block")
         if not re.search(rf"^\*C_UNIT\s+{re.escape(SPEF_SCALE[corner])}\s+PF", head, re.M):
             fail(path.name, f"capacitance unit not scaled by {SPEF_SCALE[corner]}")
+
+
+# each grade's SDC as read at its own clk_core period, shift at the tester's
+def check_sdc_timing(handoff, view, period_ns):
     for mode in MODES:
-        path = handoff / f"{DESIGN}_{mode}.sdc"
+        path = handoff / f"{view}_{mode}.sdc"
         if path.is_file():
             text = path.read_text()
             for clock in ("clk_core", "tck"):
                 if not re.search(rf"create_clock\s.*-name\s+{clock}\b", text):
                     fail(path.name, f"no clock {clock}")
-        path = handoff / f"{DESIGN}_{mode}_timing.rpt"
+            expected = SHIFT_PERIOD_NS if mode == "shift" else period_ns
+            core = re.search(r"create_clock\s+-name\s+clk_core\s+-period\s+([\d.]+)", text)
+            if not core:
+                fail(path.name, "no period read for clk_core")
+            elif abs(float(core.group(1)) - expected) > 0.0005:
+                fail(path.name, f"clk_core period {core.group(1)} ns, the grade's is {expected} ns")
+            else:
+                print(f"{path.name}: clk_core period {core.group(1)} ns")
+        path = handoff / f"{view}_{mode}_timing.rpt"
         if not path.is_file():
             continue
         text = path.read_text()
@@ -301,14 +319,23 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True, type=Path)
     parser.add_argument("--threads", default=2, type=int)
+    parser.add_argument("--grade", action="append", required=True,
+                        help="sign-off configuration of a speed grade, whose name its views carry")
     args = parser.parse_args()
     handoff = args.build / "handoff"
+    grades = {}
+    for view in args.grade:
+        config = Path("signoff") / f"{view}.toml"
+        try:
+            grades[view] = grade_period(config, tomllib.loads(config.read_text()))[0]
+        except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
+            raise SystemExit(f"check_views: FAIL {config}: {error}")
 
-    present(handoff)
+    present(handoff, grades)
     if not (handoff / f"{DESIGN}.v").is_file():
         return report()
     ports = netlist_ports(handoff / f"{DESIGN}.v")
-    facts = read_back(args.build, handoff, args.threads)
+    facts = read_back(args.build, handoff, args.threads, grades)
     die = [float(v) for v in facts["die"][0]]
     db_ports = {name for name, use in facts["db_port"] if use == "SIGNAL"}
     if db_ports != set(ports):
@@ -318,9 +345,11 @@ def main():
     lef_pins = check_lef(facts, ports, die)
     if (handoff / f"{DESIGN}.gds").is_file():
         check_gds(handoff / f"{DESIGN}.gds", ports, die, lef_pins)
-    check_liberty(facts, args.build, ports)
-    check_corner_order(handoff)
-    check_spef_sdc_timing(handoff)
+    check_spef(handoff)
+    for view, period_ns in grades.items():
+        check_liberty(facts, args.build, ports, view)
+        check_corner_order(handoff, view)
+        check_sdc_timing(handoff, view, period_ns)
     return report()
 
 

@@ -18,6 +18,7 @@ foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} 
 }
 read_db $build/6_final.odb
 set design [[ord::get_db_block] getName]
+set view $::env(VIEW_NAME)
 
 # parasitics
 source flow/scripts/parasitics.tcl
@@ -31,7 +32,7 @@ sta::set_gated_clk_checks_enabled 1
 sta::set_recovery_removal_checks_enabled 1
 
 # worst slack and the three worst paths of each check
-set part $build/objects/${design}_timing_${mode}_$corner.rpt
+set part $build/objects/${view}_timing_${mode}_$corner.rpt
 set out [open $part w]
 puts $out [format "%-6s %10.3f %10.3f" $corner \
   [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
@@ -46,4 +47,4 @@ foreach {min_max check} {max setup min hold} {
   sta::report_path_ends [lrange $path_ends 0 2]
   sta::redirect_file_end
 }
-puts "timing summary: $corner $mode written"
+puts "timing summary: $view $corner $mode written, clk_core [get_property [get_clocks clk_core] period] ns"

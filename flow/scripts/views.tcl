@@ -22,6 +22,11 @@ foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} 
 read_db $build/6_final.odb
 set design [[ord::get_db_block] getName]
 
+# The speed grade's views carry its configuration's name, the 117.5 MHz
+# grade the block's own as in release 1.1. SPEF, LEF and netlist serve
+# every grade.
+set view $::env(VIEW_NAME)
+
 # parasitics
 source flow/scripts/parasitics.tcl
 read_extracted $build/6_final.odb $build/6_final.spef [list {} [dict get {slow 1.12 typ 1 fast 0.88} $corner]]
@@ -39,14 +44,14 @@ set in [open $::env(SDC_FILE)]
 set text [read $in]
 close $in
 regsub -all -line {^\s*set_driving_cell\M.*$} $text {} text
-set views_sdc $build/objects/${design}_views_$mode.sdc
+set views_sdc $build/objects/${view}_views_$mode.sdc
 set out [open $views_sdc w]
 puts -nonewline $out $text
 close $out
 read_sdc $views_sdc
 set_propagated_clock [all_clocks]
 if {$corner eq "slow"} {
-  write_sdc -no_timestamp $handoff/${design}_$mode.sdc
+  write_sdc -no_timestamp $handoff/${view}_$mode.sdc
 }
 
 # port groups that the mode times, for the read-back
@@ -57,7 +62,7 @@ set groups {}
 foreach port [get_ports *] {
   dict lappend groups [regsub {\[\d+\]$} [get_name $port] {}] $port
 }
-set expected [open $build/objects/${design}_views_${mode}_${corner}_arcs.txt w]
+set expected [open $build/objects/${view}_views_${mode}_${corner}_arcs.txt w]
 dict for {group ports} $groups {
   set direction [get_property [lindex $ports 0] direction]
   foreach clock [all_clocks] {
@@ -86,11 +91,11 @@ set_clock_latency -source 0 [all_clocks]
 # analysis on the mode bits, which sets them apart, changes no path from
 # or to a port. Each mode is still written from its own session, so that
 # a later difference between them is not hidden.
-write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $handoff/${design}_${mode}_$corner.lib
+write_timing_model -library_name ${view}_${mode}_$corner -cell_name $design $handoff/${view}_${mode}_$corner.lib
 
 # abstract and netlist
 if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
   write_verilog $handoff/$design.v
 }
-puts "views: $corner $mode written"
+puts "views: $view $corner $mode written, clk_core [get_property [get_clocks clk_core] period] ns"
