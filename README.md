@@ -146,19 +146,21 @@ the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants through `signoff`, the patched copy's bench, synthesis, floorplan, scan replacement, power grid, placement, placed timing, the floorplan check, chain stitching, the chain check and `signoff run --early` |
+| `make ci` | the test command: testbench, coverage and mutants through `signoff`, the 125 MHz grade's bench, synthesis, floorplan, scan replacement, power grid, placement, placed timing, the floorplan check, chain stitching, the chain check and `signoff run --early` |
 | `make` | synthesis to placement, placed timing, the layout picture and the floorplan check |
 | `make final` | clock tree, global and detailed routing, both ECO rounds, fill and the GDS |
-| `make views` | the hand-off set from the final layout (GDS, LEF, Liberty of every mode and corner each in a session of its own, netlist, SPEF, SDC, timing summaries), then its read-back |
+| `make views` | the hand-off set from the final layout (GDS, LEF, netlist and SPEF once, and for each grade Liberty of every mode and corner each in a session of its own, SDC and timing summaries, named `keitele_tlc_*` at 117.5 MHz and `keitele_tlc_125_*` at 125 MHz), then its read-back |
 | `make views-check` | the read-back of the hand-off set alone |
-| `make signoff THREADS=8` | release 1.0 to the GDS and its hand-off set, then its `signoff` run and project checks side by side with the freeze ECO, its hand-off set, its `signoff` run and project checks; fails at the end if any of them failed |
+| `make signoff THREADS=8` | the layout to the GDS and its hand-off set, then the `signoff` runs of both grades side by side on it (`build/keitele_tlc/logs/signoff_<configuration>.log`), then every project check, those that depend on the clk_core period once at each grade; fails at the end if any of them failed |
+| `make grade-designs` | writes the 125 MHz grade's design file `build/grades/keitele_tlc_125/design.json`, a generated copy of `design.json` with the period of `signoff/keitele_tlc_125.toml`'s modes, and checks `design.json` against `signoff/keitele_tlc.toml`; `make bench-125` and `make signoff` run it first |
+| `make bench-125` | lock, design and bench checks of `signoff/keitele_tlc_125.toml`, the bench at 8.0 ns |
 | `signoff run signoff/keitele_tlc.toml -D layout=build/keitele_tlc -j 8 --release` | the release run on a finished build folder: every check with the release bars, nothing pending, and the planted faults; the layout is named from the project's root, since each fault is planted in a copy of the project |
-| `make supply-taps` | copies the supply taps that the power grid stage derives into the sign-off configuration |
+| `make supply-taps` | copies the supply taps that the power grid stage derives into `signoff/keitele_tlc.shared.toml`, the part that both grades' configurations include |
 | `make rc-compare` | estimated against extracted slack on the 50 worst paths, before and after the fitted wire values |
 | `make stitch` | chain stitching by location, and the chain description |
 | `make chains-check` | the chain check (count, lengths, hops, lockup latches, chain ends) |
 | `make scan-sim` | scan shift through every chain, scan mode entered through the TAP (`SCAN_NETLIST`, default the stitched netlist) |
-| `make scan-exit-sim` | chains loaded with ones, scan mode left by BYPASS, no MBIST run by itself |
+| `make scan-exit-sim` | chains loaded with ones, scan mode left by BYPASS, no MBIST run by itself (clk_core at `CORE_PERIOD_NS_CHECK`, 8.51 ns unless set, as in the next four rows) |
 | `make trst-shift-sim` | `trst_n` in mid-shift, then a chirp whose residuals equal the signal |
 | `make scan-exit-sim-4state`, `make trst-shift-sim-4state` | the same two runs in four-state simulation (Icarus), failing on an unknown macro enable or output |
 | `make gate-sim` | four-state simulation (Icarus): no control output unknown after reset (`GATE_NETLIST`) |
@@ -181,7 +183,7 @@ written to `build/`, or to the folder given as `BUILD=`.
 These checks are the project's own and cover what `signoff` does not
 measure. Each was seen to fail once on a doctored input
 (`doc/verification.rst`), and six of them fail on the planted faults of
-every release run (`[[fault]]` in `signoff/keitele_tlc.toml`).
+every release run (`[[fault]]` in `signoff/keitele_tlc.shared.toml`).
 
 | check | script | release 1.1, r19 |
 |---|---|---|
