@@ -112,8 +112,10 @@ $(BUILD)/4_place.png: $(STAMPS)/picture.hash
 check: $(BUILD)/4_place.odb
 	( time $(OPENROAD) scripts/check_floorplan.tcl ) 2>&1 | tee $(LOGS)/check_floorplan.log
 
-early: $(BUILD)/4_place.odb
-	( time signoff run signoff/keitele_tlc.toml -j $(THREADS) --early $(BUILD)/4_place.odb ) 2>&1 | tee $(LOGS)/early.log
+early: $(BUILD)/4_place.odb grade-designs
+	for grade in $(GRADES); do \
+	  ( time signoff run signoff/$$grade.toml -j $(THREADS) --early $(BUILD)/4_place.odb ) 2>&1 | tee $(LOGS)/early_$$grade.log; \
+	done
 
 # speed grades
 grade-designs:

@@ -146,7 +146,7 @@ the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants through `signoff`, the 125 MHz grade's bench, synthesis, floorplan, scan replacement, power grid, placement, placed timing, the floorplan check, chain stitching, the chain check and `signoff run --early` |
+| `make ci` | the test command: testbench, coverage and mutants through `signoff`, the 125 MHz grade's bench, synthesis, floorplan, scan replacement, power grid, placement, placed timing, the floorplan check, chain stitching, the chain check and `signoff run --early` of both grades |
 | `make` | synthesis to placement, placed timing, the layout picture and the floorplan check |
 | `make final` | clock tree, global and detailed routing, both ECO rounds, fill and the GDS |
 | `make views` | the hand-off set from the final layout (GDS, LEF, netlist and SPEF once, and for each grade Liberty of every mode and corner each in a session of its own, SDC and timing summaries, named `keitele_tlc_*` at 117.5 MHz and `keitele_tlc_125_*` at 125 MHz), then its read-back |
