@@ -298,7 +298,8 @@ Clocks
      - period
    * - ``clk_core``
      - func, capture, bist, jtag
-     - 8.51 ns (117.5 MHz)
+     - 8.51 ns (117.5 MHz) in the standard grade, 8.0 ns (125 MHz) in
+       the fast grade
    * - ``tck``
      - func, capture, bist, jtag
      - 50 ns (20 MHz) at most, asynchronous to ``clk_core``
@@ -326,51 +327,62 @@ port paths sit within the sign-off skew window of that mean.
    * - ports
      - dir
      - clock edge
-     - func, capture, bist, jtag (ns)
+     - 117.5 MHz (ns)
+     - 125 MHz (ns)
      - shift (ns)
    * - ``spec_in_valid``, ``spec_in_data``, ``spec_in_first``,
        ``spec_in_config``
      - in
      - ``clk_core`` rise
      - 3.4
+     - 3.2
      - 8.0
    * - ``spec_in_ready``
      - out
      - ``clk_core`` rise
      - 3.4
+     - 3.2
      - 8.0
    * - ``res_out_valid``, ``res_out_data``, ``res_out_first``
      - out
      - ``clk_core`` rise
      - 5.5
+     - 5.2
      - 13.0
    * - ``res_out_ready``
      - in
      - ``clk_core`` rise
      - 5.5
+     - 5.2
      - 13.0
    * - ``tms``, ``tdi``
      - in
      - ``tck`` rise
+     - 25.0
      - 25.0
      - 10.0
    * - ``tdo``
      - out
      - ``tck`` fall
      - 25.0
+     - 25.0
      - 10.0
    * - ``scan_en``, ``scan_in``
      - in
      - ``clk_core`` rise
      - 4.255
+     - 4.0
      - 10.0
    * - ``scan_out``
      - out
      - ``clk_core`` rise
      - 4.255
+     - 4.0
      - 10.0
 
-In shift the stream budgets are 40% and 65% of the period, and the test
+The two grade columns hold in func, capture, bist and jtag. The stream
+budgets are 40% and 65% of the period, rounded down to 3.4 and 5.5 ns at
+117.5 MHz, and the test
 pins have half the period of their clock in every mode. ``tdo`` changes on
 the falling edge of ``tck``, as IEEE 1149.1 requires, so its budget counts
 from that edge, and a device that samples ``tdo`` on the next rising edge
@@ -379,8 +391,9 @@ every mode, so no path from it is timed there. Its budget is used by the
 flow's own mode, which leaves every test control free.
 
 Outputs are loaded with 0.010 pF, and ``tdo`` and ``scan_out`` with
-0.020 pF. ``rst_core_n`` and ``trst_n`` are bounded to 8.51 ns into the
-block in every mode, with their removal checks cut. The path from
+0.020 pF. ``rst_core_n`` and ``trst_n`` are bounded to 8.0 ns into the
+block in every mode at both grades, with their removal checks cut. The
+crossings between ``tck`` and ``clk_core`` have the same 8.0 ns bound. The path from
 ``trst_n`` to ``tdo`` is not timed, since the tester does not sample
 ``tdo`` while it holds the TAP in reset.
 
@@ -571,7 +584,7 @@ for one cycle without an operation on each side of the march.
    * - start edge to done
      - 20,499
 
-At 8.51 ns this is 174.45 us. The request reaches the controller through
+At 8.51 ns this is 174.45 us, and at 8.0 ns 163.99 us. The request reaches the controller through
 two ``clk_core`` flops, so the start edge is the third ``clk_core`` edge
 after the ``tck`` edge that leaves Update-DR. Done returns through two
 ``tck`` flops and sets the TAP's copy at the third ``tck`` edge.
