@@ -38,6 +38,6 @@ pdngen
 
 # supplies and tap points
 check_supplies 1
-check_taps signoff/keitele_tlc.toml
+check_taps signoff/keitele_tlc.shared.toml
 
 write_db $build/3_pdn.odb
