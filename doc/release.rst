@@ -4,6 +4,40 @@ Keitele-TLC releases
 Each release is named by the commit whose clean build it is. Release 1.1
 is the current one.
 
+Release 2.0 (open)
+------------------
+
+Release 2.0 is a new layout of release 1.1's function for two speed
+grades, 117.5 MHz and 125 MHz (doc/speed_grade.rst). Its trial layout t01
+(``make final THREADS=8`` on commit 02dd51d) gave SIGNOFF PASS at both
+grades in recording runs, with worst setup at slow +0.674 ns at 8.51 ns and
++0.304 ns at 8.0 ns, hold +0.055 ns at fast, and 717,653 um2 of standard
+cells (runs/t01_r20_release_2_0.rst). It is not a release yet: no clean
+``make signoff`` has passed (the first, r20, stopped at the power grid
+stage on a configuration path, mended in b99f776), and the release runs,
+the hand-off views and the gate-level and scan checks at each grade were
+not made on t01.
+
+Known limitations so far:
+
+* The Icarus runs of the project's gate-level and scan checks take release
+  1.0's model of the macro core (``tests/models/tlc_sram_2p_icarus.sv``),
+  since Icarus 13 does not build the locked model's same-word check. The
+  Verilator runs and every sign-off run keep the locked model.
+* IDCODE is unchanged from release 1.0, so it does not tell the releases
+  apart.
+* The residual's final adder and the power update are still mapped as
+  carry chains by synthesis; repair closes them (+0.363 and +0.304 ns at
+  8.0 ns on t01), and the power update is the block's worst path.
+* ``scan-sim`` and the scan-shift IR check do not depend on the core
+  period; ``make signoff`` runs ``scan-sim`` at each grade and the IR check
+  once.
+* The 125 MHz design file is generated into ``build/grades``, so a
+  sign-off run by hand needs ``make grade-designs`` first.
+* Two sign-off runs side by side, with other jobs on the machine, ran out
+  of memory once on a trial of the plumbing. ``make signoff`` runs the two
+  side by side with nothing else, as t01's recording runs did.
+
 Release 1.1
 -----------
 

@@ -275,3 +275,21 @@ A record of each run is in the file named in the first column.
      - not routed
      - not routed
      - 662,913 placed
+   * - ``t01_r20_release_2_0`` (t01)
+     - 02dd51d, sign-off from f2bb616
+     - GDS, both grades' sign-off with ``--record``
+     - +0.304 at 8.0 ns, +0.674 at 8.51 ns
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 717,653
+   * - ``t01_r20_release_2_0`` (r20)
+     - e22db19
+     - clean ``make signoff``, stopped at the power grid stage after 93 s
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured

@@ -10,7 +10,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent.parent
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(ROOT / "tests/models"))
-from cell_models import (MACRO_CORE, annotation_errors, cell_sources, escaped, netlist_instances,  # noqa: E402
+from cell_models import (macro_core, annotation_errors, cell_sources, escaped, netlist_instances,  # noqa: E402
                          period_error)
 
 # test: testbench top, plusarg value, prefix of its report lines
@@ -202,7 +202,7 @@ def main():
         netlist = Path(args.netlist).resolve()
         write_macros_header(netlist, work / "scan_macros.svh")
         models, tops = cell_sources(simulator, netlist, f"{top}.dut", work)
-        sources = [MACRO_CORE, ROOT / f"tests/scan/{top}.sv", netlist, *models]
+        sources = [macro_core(simulator), ROOT / f"tests/scan/{top}.sv", netlist, *models]
         includes = [f"-I{work}", f"-I{ROOT / 'tests/scan'}"]
         plusargs = [f"+test={test}", f"+period_ns={args.period_ns}"] if test else []
         started = time.time()

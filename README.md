@@ -7,15 +7,68 @@ coefficient times the transmit-monitor reference), updates the coefficient
 with a normalized LMS step, and sends the residuals to the CFAR detector.
 An adaptation freeze (release 1.1) keeps cancelling while the coefficients
 and powers stay as they are. It is one flat block, `keitele_tlc`, in IHP
-SG13G2 at 117.5 MHz, with two lanes, twelve 512x32 coefficient macros and
-two 256x16 power macros, full muxed-D scan, a March C- memory BIST over all
-14 macros and an IEEE 1149.1 TAP.
+SG13G2, with two lanes, twelve 512x32 coefficient macros and two 256x16
+power macros, full muxed-D scan, a March C- memory BIST over all 14 macros
+and an IEEE 1149.1 TAP. Release 2.0 is one layout for two speed grades,
+117.5 MHz and 125 MHz.
 
-![Routed block of release 1.1](doc/images/keitele_tlc_freeze_routed.png)
+![Routed block of release 2.0](doc/images/keitele_tlc_2_0_routed.png)
 
-*The routed block of release 1.1 (run r19, commit 43f0615): release 1.0's layout with the freeze ECO's 7 cells. Macros in grey, standard cells in green, pins in orange. Drawn by `flow/scripts/picture.py` from the final DEF (`make signoff` writes it as `build/keitele_tlc_freeze/6_final.png`).*
+*The routed block of release 2.0's trial layout (run t01, commit 02dd51d). Macros in grey, standard cells in green, pins in orange. Drawn by `flow/scripts/picture.py` from the final DEF (`make signoff` writes it as `build/keitele_tlc/6_final.png`).*
 
-## Release 1.1
+## Release 2.0 (open)
+
+Release 2.0 is a new layout of release 1.1's function, signed off at
+117.5 MHz against the specification's limits (`signoff/keitele_tlc.toml`)
+and at 125 MHz (`signoff/keitele_tlc_125.toml`) on the same database, and
+a drop-in for release 1.1: same outline, ports and positions, supply taps,
+chain count, scan ports, TAP and MBIST status map. The freeze is folded
+into the sources. doc/speed_grade.rst gives the grades' budgets, the path
+classes at 8.0 ns and the changes (the `g` adder as a carry-select adder
+over edges 6 to 8, capture flops fixed at the macros' pins, a 0.7 ns macro
+clock lead), doc/design_review.rst rows R32 to R41 the review.
+
+**Where it stands:** the trial layout t01 (`make final THREADS=8` on a
+clean clone of commit 02dd51d) gave **SIGNOFF PASS at both grades**
+(`signoff run ... -D layout=build/t01 --record`, 29 passed each, recording
+runs in which faults and record are not judged). **No clean, uninterrupted
+`make signoff` of release 2.0 has passed yet**: the first one (r20, commit
+e22db19) stopped at the power grid stage, mended in b99f776. The release
+runs (`--release`), the hand-off views of t01 and the gate-level and scan
+checks at each grade on it were not made. Until that clean run passes,
+release 1.1 (commit 43f0615) is the signed-off release.
+
+| figure | limit | release 1.1 (r19) | t01 at 117.5 MHz | t01 at 125 MHz |
+|---|---|---|---|---|
+| worst setup, slow, func/capture/bist/jtag | met | +0.162 ns | +0.674 ns | +0.304 ns |
+| worst setup, slow, shift | met | +4.738 ns | +4.664 ns | +4.664 ns |
+| worst hold, fast / typ / slow | met | +0.024 / +0.052 / +0.100 ns | +0.055 / +0.105 / +0.178 ns | same |
+| standard cells | at most 736,964 um2 (the outline's budget) | 717,025 um2 | 717,653 um2 | same |
+| utilization | 52.5 to 53.5% | 53.10% | 53.11% | same |
+| IR drop, workload window | 1.6% | 0.69% at 79.17 mW | 0.68% at 79.28 mW | 0.72% at 84.31 mW |
+| clock insertion, skew at slow | | 2.944 ns, 0.654 ns | 2.729 ns, 0.668 ns | same |
+| chains, longest hop, lockup latches | 16 within 2, 150 um | 256 to 258, 136.4 um, 8 | 260 to 261, 141.8 um, 10 | same |
+| hold cells | under 10% | 1.72% | 1.15% (506 cells, every one counted) | same |
+| pins against release 1.1 | equal | | 241 of 241 equal | same |
+
+Figures from the recording sign-off runs on t01 and the project checks run
+by hand on it (runs/t01_r20_release_2_0.rst). The bench passes its 12 runs
+at both periods on the release 2.0 RTL (16 of 16 items each), with 100% of
+lines (533) and branches (241) and mutants 28 of 30 and 19 of 20 (the same
+three survivors as release 1.1).
+
+To make the clean run, from a clean checkout of main:
+
+```
+make signoff THREADS=8
+signoff run signoff/keitele_tlc.toml -j 7 --release
+signoff run signoff/keitele_tlc_125.toml -j 7 --release
+```
+
+Release 1.1 and 1.0 are rebuilt from their own commits (43f0615 and
+447b22a), each with `make signoff THREADS=8` there.
+
+## Release 1.1 (signed off)
 
 Release 1.1 adds the adaptation freeze: bit 10 of the configuration
 packet, taken at the next chirp start, stops every store write and flag
@@ -170,10 +223,6 @@ the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`).
 | `make ir-shift` | static IR drop at scan-shift activity, fed at the five taps per rail, against 2% |
 | `make tap-description` | the TAP description for hand-off |
 | `make bench` | the testbench, coverage and mutants through `signoff` |
-| `make eco-bench` | the patched copy's bench through `signoff` (`signoff/keitele_tlc_freeze.toml`), as CI runs it |
-| `make eco-freeze` | the freeze ECO on release 1.0's final database: the patched copy and its synthesis, the edit and its route, the hold round, fill and GDS, in `build/keitele_tlc_freeze` |
-| `make eco-views` | release 1.1's hand-off set and its read-back |
-| `make eco-signoff` | the ECO's sign-off run and every project check on its final netlist |
 
 Stages are redone when the content of their inputs changes. Results are
 written to `build/`, or to the folder given as `BUILD=`.
@@ -182,7 +231,7 @@ written to `build/`, or to the folder given as `BUILD=`.
 
 These checks are the project's own and cover what `signoff` does not
 measure. Each was seen to fail once on a doctored input
-(`doc/verification.rst`), and six of them fail on the planted faults of
+(`doc/verification.rst`), and eight of them fail on the planted faults of
 every release run (`[[fault]]` in `signoff/keitele_tlc.shared.toml`).
 
 | check | script | release 1.1, r19 |
@@ -193,7 +242,8 @@ every release run (`[[fault]]` in `signoff/keitele_tlc.shared.toml`).
 | scan exit by BYPASS and `trst_n` in mid-shift on the final netlist, two-state and four-state | `tests/scan/run_scan_sim.py --test exit`, `--test trst` | pass, both simulators |
 | control outputs known after reset, final netlist | `tests/gates/run_gate_sim.py reset` | pass |
 | MBIST through the TAP on the final netlist | `tests/gates/run_gate_sim.py mbist` | pass, and fails on the injected fault |
-| hold-buffer share | `scripts/check_hold_share.tcl` | pass, 1.72% |
+| hold-buffer share: every cell marked by hold repair, every kit delay cell and every hold cell name | `scripts/check_hold_share.tcl` | pass, 1.72% (748 cells as counted now; t01: 1.15%) |
+| pins equal to release 1.1's committed table (`flow/pins_release_1_1.csv`, written by `scripts/write_pin_table.tcl`) | `scripts/check_pins.tcl` | t01: pass, 241 of 241 |
 | utilization and aspect ratio, 52.5% to 53.5% | `scripts/check_utilization.tcl` | pass, 53.10%, 1.602:1 |
 | IR drop at scan-shift activity | `scripts/check_ir_shift.tcl` | pass, 0.32% |
 | hand-off set read back | `scripts/check_views.py` | pass |
