@@ -132,15 +132,35 @@ bench-125: grade-designs
 	( time signoff run signoff/keitele_tlc_125.toml -j $(THREADS) --only lock,design,bench --out build/signoff_bench_125 ) 2>&1 \
 	  | tee $(LOGS)/bench_125.log
 
-# bench at both grades, flow through placement and chain stitching, own
-# checks and the early sign-off run, each timed
-ci:
-	@for target in bench bench-125 synth floorplan scan pdn place reports check stitch chains-check early; do \
+# CI: bench at both grades (coverage and mutants at 117.5 MHz), the flow
+# through placement and chain stitching, own checks and the early sign-off
+# run, each timed. Two streams run side by side on the 15 cores: the
+# 117.5 MHz bench at 8 threads, and the 125 MHz bench and then the flow at 7.
+# The grade's design file is written once ahead of both.
+CI_BENCH_THREADS := 8
+CI_FLOW_THREADS := 7
+CI_STREAM := bench-125 synth floorplan scan pdn place reports check stitch chains-check early
+CI_OUT := build/ci
+
+ci: grade-designs
+	@mkdir -p $(CI_OUT)
+	@( start=$$SECONDS; status=0; \
+	   $(MAKE) --no-print-directory bench THREADS=$(CI_BENCH_THREADS) || status=$$?; \
+	   echo "ci: bench took $$((SECONDS - start)) s, exit status $$status"; exit $$status ) \
+	  > $(CI_OUT)/bench.out 2>&1 & bench_pid=$$!; \
+	passed=0; failed=0; \
+	for target in $(CI_STREAM); do \
 	  start=$$SECONDS; \
-	  $(MAKE) --no-print-directory $$target; \
-	  echo "ci: $$target took $$((SECONDS - start)) s"; \
-	done
-	@echo "12 passed, 0 failed"
+	  if $(MAKE) --no-print-directory $$target THREADS=$(CI_FLOW_THREADS); then \
+	    passed=$$((passed + 1)); echo "ci: $$target took $$((SECONDS - start)) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$target FAILED after $$((SECONDS - start)) s"; break; \
+	  fi; \
+	done; \
+	if wait $$bench_pid; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "ci: output of the 117.5 MHz bench stream"; cat $(CI_OUT)/bench.out; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -eq 12
 
 # clock tree, routing, ECO, fill and GDS
 cts: $(BUILD)/5_cts.odb

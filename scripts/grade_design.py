@@ -55,8 +55,16 @@ def main():
 
         clock["period_ns"] = period
         clock["target_ns"] = period
+        # written only when its text changes, and by rename, so that a run
+        # that reads it meanwhile sees a whole file
+        text_out = json.dumps(design, indent=2) + "\n"
+        if target.is_file() and target.read_text() == text_out:
+            print(f"grade_design: {target} unchanged, {CLOCK} at {text} ns")
+            return 0
         target.parent.mkdir(parents=True, exist_ok=True)
-        target.write_text(json.dumps(design, indent=2) + "\n")
+        partial = target.with_name(target.name + ".partial")
+        partial.write_text(text_out)
+        partial.replace(target)
     except (OSError, ValueError, KeyError, TypeError, tomllib.TOMLDecodeError) as error:
         print(f"grade_design: FAIL: {error}")
         return 1
