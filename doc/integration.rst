@@ -14,10 +14,15 @@ Hand-off files
 
 ``make views`` reads the final layout of a build folder and writes the set
 into ``$(BUILD)/handoff``. Its sessions only read ``6_final.odb``, so the
-views can be written again without rebuilding the layout. Every built file
-below comes from run r17 at commit 447b22a, the sign-off run of release
-1.0 (``make signoff THREADS=8`` from a clean checkout, SIGNOFF PASS, see
-Keitele-TLC release 1.0).
+views can be written again without rebuilding the layout. Release 2.0 has
+one layout and two speed grades: the layout, abstract, netlist, parasitics
+and the chain and TAP descriptions serve both, and each grade has its own
+constraints, timing models and timing reports, named after its sign-off
+configuration. The 117.5 MHz grade keeps release 1.1's names
+(``keitele_tlc_*``), and the 125 MHz grade's files are
+``keitele_tlc_125_*``. Every built file below comes from run r21 at
+commit 80e826e, the sign-off run of release 2.0 (``make signoff
+THREADS=8`` from a clean checkout, see Keitele-TLC release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -25,57 +30,64 @@ Keitele-TLC release 1.0).
    * - file
      - contents
      - written by
-     - run, commit
+     - grade
    * - ``keitele_tlc.gds``
      - layout, one top cell ``keitele_tlc``, nothing on TopMetal2
      - ``make views``, a copy of ``6_final.gds``
-     - r17, 447b22a
+     - both
    * - ``keitele_tlc.lef``
      - abstract with the outline, the signal pins, VDD and VSS on
        TopMetal1, and obstructions on Metal1 to TopMetal1
      - ``make views``, ``write_abstract_lef -bloat_occupied_layers`` in the
-       slow func session
-     - r17, 447b22a
+       slow func session of the 117.5 MHz grade
+     - both
    * - ``keitele_tlc.v``
      - netlist of the final layout with the stitched chains, lockup
        latches, clock tree and repair buffers
-     - ``make views``, ``write_verilog`` in the slow func session
-     - r17, 447b22a
-   * - ``keitele_tlc_func_<corner>.lib``, corners slow, typ and fast
-     - timing model of func mode
-     - ``make views``, ``write_timing_model``
-     - r17, 447b22a
-   * - ``keitele_tlc_<mode>_<corner>.lib``, modes shift, capture, bist and
-       jtag, corners slow and fast
-     - timing model of the mode
-     - ``make views``, ``write_timing_model``
-     - r17, 447b22a
+     - ``make views``, ``write_verilog`` in the slow func session of the
+       117.5 MHz grade
+     - both
    * - ``keitele_tlc_<corner>.spef``, corners slow, typ and fast
      - parasitics of the final layout
      - ``make views``, func sessions
-     - r17, 447b22a
-   * - ``keitele_tlc_<mode>.sdc``, modes func, shift, capture, bist and
-       jtag
-     - constraints of the mode without ``set_driving_cell``
+     - both
+   * - ``<grade>_func_<corner>.lib``, corners slow, typ and fast
+     - timing model of func mode
+     - ``make views``, ``write_timing_model``
+     - ``keitele_tlc`` (8.51 ns) and ``keitele_tlc_125`` (8.0 ns)
+   * - ``<grade>_<mode>_<corner>.lib``, modes shift, capture, bist and
+       jtag, corners slow and fast
+     - timing model of the mode
+     - ``make views``, ``write_timing_model``
+     - each grade
+   * - ``<grade>_<mode>.sdc``, modes func, shift, capture, bist and jtag
+     - constraints of the mode at the grade's ``clk_core`` period, without
+       ``set_driving_cell``
      - ``make views``, ``write_sdc`` in the slow session of the mode
-     - r17, 447b22a
-   * - ``keitele_tlc_<mode>_timing.rpt``, the same five modes
+     - each grade
+   * - ``<grade>_<mode>_timing.rpt``, the same five modes
      - worst setup and hold slack at slow, typ and fast, and the three
-       worst setup and hold paths at each corner
+       worst setup and hold paths at each corner, at the grade's period
      - ``make views``, ``flow/scripts/timing_summary.tcl``
-     - r17, 447b22a
+     - each grade
    * - ``chains.json``
      - the 16 chains with their ports, length, flush cycles, lockup
        latches and cells in order from ``scan_in`` (clock, edge and placed
        position of each), and the cells kept out of every chain
      - ``make stitch``, ``flow/scripts/scan_stitch.tcl`` after placement
-     - r17, 447b22a
+     - both
    * - ``tap.json``
      - instruction register, opcodes, data registers and their bit maps,
        with the macro instance of every fail bit
      - ``make tap-description``, ``scripts/write_tap_description.py`` from
        the interface document, ``rtl/tlc_pkg.sv`` and ``rtl/tlc_tap.sv``
-     - r17, 447b22a
+     - both
+
+Each grade's sessions take the period from its sign-off configuration
+(``CORE_PERIOD_NS``, 8.51 or 8.0 ns), and the one SDC sets every
+period-dependent figure from it (Port budgets). The shift mode's clocks
+do not depend on the grade, so both grades' shift models equal each
+other but for their names.
 
 Each corner is written in a session of its own, because with several
 corners loaded the fast model took the slow corner's clock-to-output. The
@@ -701,6 +713,76 @@ Status register
 ``tap.json`` gives the same map. In run r08 the gate-level MBIST test with
 a stuck bit planted in ``u_lane1.u_coef3`` read status ``0401``, which is
 done and bit 10.
+
+Changes from release 1.1
+------------------------
+
+Release 2.0 is a new layout of release 1.1's function, cycle for cycle,
+signed off at two speed grades (Keitele-TLC speed grade). For the chip it
+is a drop-in for release 1.1, and the changes are in timing only:
+
+* ``clk_core`` may run at 8.0 ns (125 MHz) against the fast grade's
+  limits, or at 8.51 ns (117.5 MHz) as before. The port budgets at 125 MHz
+  are 3.2 ns on the west ports, 5.2 ns on the east ports and 4.0 ns on
+  ``scan_en``, ``scan_in`` and ``scan_out`` (Port budgets); at 117.5 MHz
+  they are release 1.1's.
+* The bounds on ``rst_core_n``, ``trst_n`` and both crossings between
+  ``tck`` and ``clk_core`` are 8.0 ns at both grades, where release 1.1
+  had 8.51 ns.
+* The MBIST run takes 163.99 us at 8.0 ns, against 174.45 us at 8.51 ns
+  (MBIST run time).
+* The outline, ports, pin sides, order and positions, supply taps, chain
+  count and scan ports, TAP instructions, IDCODE and MBIST status map are
+  release 1.1's, so IDCODE does not tell the two releases apart. ``make pins-check`` compares the final layout's 241 pins
+  with release 1.1's table (``flow/pins_release_1_1.csv``): 241 of 241
+  equal in run r21.
+* Every cell is placed anew, so the chains are ordered again after
+  placement: their lengths, order and lockup latches change, and scan
+  patterns made for release 1.1 must be generated again from the release
+  2.0 netlist and ``chains.json``.
+* Every file of the hand-off set is written again from the release 2.0
+  layout, and each grade has its own models, constraints and reports
+  (Hand-off files).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (r19)
+     - release 2.0 (r21) at 117.5 MHz
+     - release 2.0 (r21) at 125 MHz
+   * - ``clk_core`` period
+     - 8.51 ns
+     - 8.51 ns
+     - 8.0 ns
+   * - setup slack at slow, func, capture, bist and jtag
+     - +0.162 ns
+     - +0.674 ns
+     - +0.304 ns
+   * - setup slack at slow, shift
+     - +4.738 ns
+     - +4.664 ns
+     - +4.664 ns
+   * - hold slack at fast, func, bist and jtag; capture and shift
+     - +0.024 ns; +0.024 ns
+     - +0.055 ns; +0.066 ns
+     - +0.055 ns; +0.066 ns
+   * - hold slack at slow, func
+     - +0.100 ns
+     - +0.178 ns
+     - +0.178 ns
+   * - clock insertion and skew at slow
+     - 2.944 ns, 0.654 ns
+     - 2.729 ns, 0.668 ns
+     - 2.729 ns, 0.668 ns
+   * - scan chain lengths, lockup latches
+     - 16 chains of 256 to 258 cells, 8
+     - 16 chains of 260 to 261 cells, 10
+     - the same layout
+   * - power in the workload window
+     - 79.17 mW
+     - 79.28 mW
+     - 84.31 mW
 
 Changes from release 1.0
 ------------------------

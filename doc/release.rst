@@ -1,24 +1,73 @@
 Keitele-TLC releases
 ====================
 
-Each release is named by the commit whose clean build it is. Release 1.1
+Each release is named by the commit whose clean build it is. Release 2.0
 is the current one.
 
-Release 2.0 (open)
-------------------
+Release 2.0
+-----------
 
 Release 2.0 is a new layout of release 1.1's function for two speed
-grades, 117.5 MHz and 125 MHz (doc/speed_grade.rst). Its trial layout t01
-(``make final THREADS=8`` on commit 02dd51d) gave SIGNOFF PASS at both
-grades in recording runs, with worst setup at slow +0.674 ns at 8.51 ns and
-+0.304 ns at 8.0 ns, hold +0.055 ns at fast, and 717,653 um2 of standard
-cells (runs/t01_r20_release_2_0.rst). It is not a release yet: no clean
-``make signoff`` has passed (the first, r20, stopped at the power grid
-stage on a configuration path, mended in b99f776), and the release runs,
-the hand-off views and the gate-level and scan checks at each grade were
-not made on t01.
+grades, 117.5 MHz and 125 MHz (doc/speed_grade.rst), and a drop-in for
+release 1.1 (doc/integration.rst, Changes from release 1.1). ``make signoff
+THREADS=8`` on a clean clone of commit 80e826e into an empty build folder
+(run r21, 9,372 s, 2 h 36 min) gave SIGNOFF PASS at both grades, ``keitele_tlc:
+30 passed`` and ``keitele_tlc_125: 30 passed``, and every project check
+passed, those that depend on the clk_core period at both grades. The
+release runs on r21's build folder, ``signoff run signoff/<grade>.toml -j 7
+--release --out build/release/<grade>`` side by side, gave
+SIGNOFF PASS for both, ``keitele_tlc: 31 passed`` and ``keitele_tlc_125: 31
+passed``, with the eight planted faults caught and record 19 of 19 at
+each (frozen, rebuilt and levels not applicable). r21's final database equals that of the trial t01
+(commit 02dd51d) byte for byte. Commits after 80e826e change only the CI
+target's scheduling, the writing of the 125 MHz design file, README,
+``doc/`` and ``runs/``. The run record is runs/r21_release_2_0.rst.
 
-Known limitations so far:
+.. list-table:: Worst slack (ns), run r21, extracted layout
+   :header-rows: 1
+
+   * - check
+     - release 1.1 (r19) at 8.51 ns
+     - r21 at 8.51 ns
+     - r21 at 8.0 ns
+   * - setup, slow, func, capture, bist, jtag
+     - +0.162
+     - +0.674
+     - +0.304
+   * - setup, typ / fast, the same modes
+     - +1.525 / +1.962
+     - +1.464 / +1.917
+     - +1.254 / +1.707
+   * - setup, slow / typ / fast, shift
+     - +4.738 / +5.515 / +5.952
+     - +4.664 / +5.454 / +5.907
+     - +4.664 / +5.454 / +5.907
+   * - hold, fast / typ / slow, func, bist, jtag
+     - +0.024 / +0.052 / +0.100
+     - +0.055 / +0.105 / +0.178
+     - +0.055 / +0.105 / +0.178
+   * - hold, fast / typ / slow, capture and shift
+     - +0.024 / +0.078 / +0.113
+     - +0.066 / +0.124 / +0.178
+     - +0.066 / +0.124 / +0.178
+
+Release 1.1's shift figures at typ and fast and its capture and shift hold
+figures are release 1.0's (run r17), which r19 matched within 1 ps in
+every mode and corner.
+
+Other figures of r21: standard cells 717,653 um2 against the outline's
+budget of 736,964 um2, utilization 53.11%, 45,516 cells at synthesis and
+50,600 placed; clock insertion at slow 2.729 ns (r19: 2.944 ns), skew
+0.668 ns (r19: 0.654 ns), clock-pin slew at typical 136.9 ps; power 79.28
+mW at 8.51 ns and 84.31 mW at 8.0 ns, IR drop in the workload window 0.68%
+and 0.72%, at scan shift 0.26% on VDD and 0.25% on VSS; 16 chains of 260
+to 261 cells, longest hop 141.8 um, 10 lockup latches; hold cells 1.15%
+(506 cells, every one marked by hold repair); 241 of 241 pins equal to
+release 1.1's; DRC, LVS, routing and antenna clean. The bench passes 16 of
+16 items at each grade's period, with 100% of lines and branches and
+mutants 28 of 30 and 19 of 20 (the same three survivors as release 1.1).
+
+Known limitations:
 
 * The Icarus runs of the project's gate-level and scan checks take release
   1.0's model of the macro core (``tests/models/tlc_sram_2p_icarus.sv``),
@@ -28,7 +77,8 @@ Known limitations so far:
   apart.
 * The residual's final adder and the power update are still mapped as
   carry chains by synthesis; repair closes them (+0.363 and +0.304 ns at
-  8.0 ns on t01), and the power update is the block's worst path.
+  8.0 ns on the release layout), and the power update is the block's
+  worst path at 125 MHz.
 * ``scan-sim`` and the scan-shift IR check do not depend on the core
   period; ``make signoff`` runs ``scan-sim`` at each grade and the IR check
   once.
@@ -36,7 +86,9 @@ Known limitations so far:
   sign-off run by hand needs ``make grade-designs`` first.
 * Two sign-off runs side by side, with other jobs on the machine, ran out
   of memory once on a trial of the plumbing. ``make signoff`` runs the two
-  side by side with nothing else, as t01's recording runs did.
+  side by side with nothing else; r21's release runs ran beside its
+  project checks (simulations) without running out.
+* Release 1.0's and 1.1's limitations below were not revisited for 2.0.
 
 Release 1.1
 -----------

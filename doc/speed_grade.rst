@@ -247,11 +247,14 @@ reset and MBIST runs and the scan runs take each grade's period.
 Results
 -------
 
-The trial layout t01 (commit 02dd51d, runs/t01_r20_release_2_0.rst) meets
-both grades. Worst setup at slow is +0.304 ns at 8.0 ns and +0.674 ns at
-8.51 ns, at lane 1's power update, and worst hold +0.055 ns at fast. At
-8.0 ns the ``g`` adder has +1.329 ns (``ti_8``), the coefficient read
-+0.733 ns and the residual +0.363 ns. The layout has 717,653 um2 of
+The sign-off run r21 (``make signoff THREADS=8`` on a clean clone of
+commit 80e826e, runs/r21_release_2_0.rst) meets both grades with SIGNOFF
+PASS, on a final database that equals the trial t01's (commit 02dd51d,
+runs/t01_r20_release_2_0.rst) byte for byte. Worst setup at slow is
++0.304 ns at 8.0 ns and +0.674 ns at 8.51 ns, at lane 1's power update,
+and worst hold +0.055 ns at fast. At 8.0 ns the ``g`` adder has +1.329 ns
+(``ti_8``), the coefficient read +0.733 ns and the residual +0.363 ns
+(class figures read on t01's database). The layout has 717,653 um2 of
 standard cells, 19,311 um2 under the outline's budget, at 53.11%.
 Insertion at slow fell from 2.944 to 2.729 ns with skew 0.668 ns.
 

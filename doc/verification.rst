@@ -530,3 +530,36 @@ run gave: ``15 passed, 1 failed`` (cut chain), ``fail bits
 00000000000000, expected 00001000000000`` (stuck MBIST compare), ``with 0
 lockup latches``, ``FAIL: chain 9: hop of``, ``utilization: FAIL
 utilization`` and ``hold share: FAIL``.
+
+Release 2.0: two speed grades
+-----------------------------
+
+The locked bench and model are release 1.1's, and each grade's sign-off
+configuration runs them at its own period (``period_ns`` 8.51 or 8.0).
+In the sign-off run r21 (commit 80e826e) both grades passed bench 16 of
+16 items, coverage 100% of lines and branches, and mutants 28 of 30 and
+19 of 20 in control, the survivors being release 1.1's three. CI runs
+the bench with coverage and mutants at 117.5 MHz and the bench at 125 MHz.
+
+The project's gate-level and scan checks ran on r21's final netlist at
+both periods (``CORE_PERIOD_NS_CHECK`` 8.51 and 8.0): scan shift 16 of 16
+chains, scan exit 8 of 8 and ``trst_n`` in mid-shift 9 of 9 in both
+simulators, control outputs known after reset, and MBIST through the TAP
+(done after 175.9 us at 8.51 ns and 169.9 us at 8.0 ns), reporting the
+injected fault in ``u_lane1.u_coef3`` as ``fail bits 00001000000000,
+expected 00001000000000`` at both. The Icarus runs take release 1.0's
+macro core model (``tests/models/tlc_sram_2p_icarus.sv``), since Icarus
+does not build the locked model's same-word check; the Verilator runs
+take the locked model.
+
+Two checks are new for release 2.0, and each was seen to fail on a planted
+input in the release runs: the pin check against release 1.1's table
+(``moved_pin``) and the hold-share count of cells that hold repair marks,
+whatever their names (``renamed_hold_cells_over_limit``).
+In r21's release runs at both grades (``signoff run signoff/<grade>.toml
+-j 7 --release``) all eight planted faults were caught: ``15 passed, 1
+failed`` (cut chain), ``fail bits 00000000000000, expected
+00001000000000`` (stuck MBIST compare), ``with 0 lockup latches``,
+``FAIL: chain 9: hop of``, ``utilization: FAIL utilization``, ``hold
+share: FAIL`` for both hold faults, and ``pins: DIFF clk_core box`` for the
+moved pin.

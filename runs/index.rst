@@ -293,3 +293,13 @@ A record of each run is in the file named in the first column.
      - not routed
      - not routed
      - not measured
+   * - ``r21_release_2_0`` (r21, release 2.0)
+     - 80e826e
+     - clean ``make signoff``: GDS, hand-off views, both grades' sign-off,
+       project checks; then both release runs
+     - +0.304 at 8.0 ns, +0.674 at 8.51 ns
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 717,653

@@ -14,9 +14,9 @@ and an IEEE 1149.1 TAP. Release 2.0 is one layout for two speed grades,
 
 ![Routed block of release 2.0](doc/images/keitele_tlc_2_0_routed.png)
 
-*The routed block of release 2.0's trial layout (run t01, commit 02dd51d). Macros in grey, standard cells in green, pins in orange. Drawn by `flow/scripts/picture.py` from the final DEF (`make signoff` writes it as `build/keitele_tlc/6_final.png`).*
+*The routed block of release 2.0 (sign-off run r21, commit 80e826e; the picture of trial t01, whose layout r21 repeats byte for byte, is the same file). Macros in grey, standard cells in green, pins in orange. Drawn by `flow/scripts/picture.py` from the final DEF (`make signoff` writes it as `build/keitele_tlc/6_final.png`).*
 
-## Release 2.0 (open)
+## Release 2.0 (signed off at 117.5 MHz and 125 MHz)
 
 Release 2.0 is a new layout of release 1.1's function, signed off at
 117.5 MHz against the specification's limits (`signoff/keitele_tlc.toml`)
@@ -26,49 +26,58 @@ chain count, scan ports, TAP and MBIST status map. The freeze is folded
 into the sources. doc/speed_grade.rst gives the grades' budgets, the path
 classes at 8.0 ns and the changes (the `g` adder as a carry-select adder
 over edges 6 to 8, capture flops fixed at the macros' pins, a 0.7 ns macro
-clock lead), doc/design_review.rst rows R32 to R41 the review.
+clock lead), doc/design_review.rst rows R32 to R41 the review, and
+doc/integration.rst the changes from release 1.1 for the chip team.
 
-**Where it stands:** the trial layout t01 (`make final THREADS=8` on a
-clean clone of commit 02dd51d) gave **SIGNOFF PASS at both grades**
-(`signoff run ... -D layout=build/t01 --record`, 29 passed each, recording
-runs in which faults and record are not judged). **No clean, uninterrupted
-`make signoff` of release 2.0 has passed yet**: the first one (r20, commit
-e22db19) stopped at the power grid stage, mended in b99f776. The release
-runs (`--release`), the hand-off views of t01 and the gate-level and scan
-checks at each grade on it were not made. Until that clean run passes,
-release 1.1 (commit 43f0615) is the signed-off release.
+- **Sign-off run r21.** `make signoff THREADS=8` on a clean clone of
+  commit 80e826e into an empty build folder, in one piece (9,372 s, 2 h 36 min),
+  gave **SIGNOFF PASS** for both grades (`keitele_tlc: 30 passed` and
+  `keitele_tlc_125: 30 passed`; frozen, rebuilt, levels and faults not
+  applicable), and every project check passed, those that depend on the
+  clk_core period at both grades (chain check, hold share 1.15%, utilization 53.11%, pins 241 of 241, scan-shift IR 0.26% on VDD and 0.25% on VSS, and at 8.51 ns and at 8.0 ns: scan shift 16 of 16 chains, scan exit 8 of 8 and `trst_n` in mid-shift 9 of 9 in both simulators, control outputs known after reset, MBIST through the TAP passing (175.9 us at 8.51 ns, 169.9 us at 8.0 ns) and then reporting the injected fault).
+- **Release runs.** `signoff run signoff/keitele_tlc.toml -j 7 --release
+  --out build/release/keitele_tlc` and the same for `keitele_tlc_125`, side
+  by side on r21's build folder: **SIGNOFF PASS** for both (`keitele_tlc: 31 passed` and `keitele_tlc_125: 31 passed`; faults 8 of 8 caught, record 19 of 19; frozen, rebuilt and levels not applicable), in 38:11 and 38:20.
+- Commits after 80e826e change only the CI target's scheduling (the two
+  streams of `make ci` side by side), how the 125 MHz design file is
+  written (only when its text changes), README, `doc/` and `runs/`; no
+  flow input changes. r21's final database equals the trial t01's byte
+  for byte (runs/r21_release_2_0.rst).
 
-| figure | limit | release 1.1 (r19) | t01 at 117.5 MHz | t01 at 125 MHz |
+| figure | limit | release 1.1 (r19) | r21 at 117.5 MHz | r21 at 125 MHz |
 |---|---|---|---|---|
 | worst setup, slow, func/capture/bist/jtag | met | +0.162 ns | +0.674 ns | +0.304 ns |
+| worst setup, typ / fast | met | +1.525 / +1.962 ns | +1.464 / +1.917 ns | +1.254 / +1.707 ns |
 | worst setup, slow, shift | met | +4.738 ns | +4.664 ns | +4.664 ns |
-| worst hold, fast / typ / slow | met | +0.024 / +0.052 / +0.100 ns | +0.055 / +0.105 / +0.178 ns | same |
+| worst hold, fast / typ / slow (func, bist, jtag) | met | +0.024 / +0.052 / +0.100 ns | +0.055 / +0.105 / +0.178 ns | same |
+| worst hold, fast / typ / slow (capture, shift) | met | +0.024 / +0.078 / +0.113 ns | +0.066 / +0.124 / +0.178 ns | same |
 | standard cells | at most 736,964 um2 (the outline's budget) | 717,025 um2 | 717,653 um2 | same |
 | utilization | 52.5 to 53.5% | 53.10% | 53.11% | same |
 | IR drop, workload window | 1.6% | 0.69% at 79.17 mW | 0.68% at 79.28 mW | 0.72% at 84.31 mW |
+| IR drop, scan shift (VDD, VSS) | 2% | 0.32%, 0.25% | 0.26%, 0.25% | same (shift clocks do not depend on the grade) |
 | clock insertion, skew at slow | | 2.944 ns, 0.654 ns | 2.729 ns, 0.668 ns | same |
+| clock-pin slew, typical | 150 ps | 113.7 ps | 136.9 ps | same |
 | chains, longest hop, lockup latches | 16 within 2, 150 um | 256 to 258, 136.4 um, 8 | 260 to 261, 141.8 um, 10 | same |
 | hold cells | under 10% | 1.72% | 1.15% (506 cells, every one counted) | same |
 | pins against release 1.1 | equal | | 241 of 241 equal | same |
+| bench, coverage, mutants | 12 runs; 90%; 26 of 30, 14 of 20 | pass; 100%; 28 of 30, 19 of 20 | 16 of 16 items; 100% of lines and branches; 28 of 30, 19 of 20 | 16 of 16 items; 100%; 28 of 30, 19 of 20 |
 
-Figures from the recording sign-off runs on t01 and the project checks run
-by hand on it (runs/t01_r20_release_2_0.rst). The bench passes its 12 runs
-at both periods on the release 2.0 RTL (16 of 16 items each), with 100% of
-lines (533) and branches (241) and mutants 28 of 30 and 19 of 20 (the same
-three survivors as release 1.1).
+Figures from r21's sign-off runs and project checks (commit 80e826e);
+release 1.1's from r19 (commit 43f0615).
 
-To make the clean run, from a clean checkout of main:
+To rebuild release 2.0, from a clean checkout of main:
 
 ```
 make signoff THREADS=8
-signoff run signoff/keitele_tlc.toml -j 7 --release
-signoff run signoff/keitele_tlc_125.toml -j 7 --release
+signoff run signoff/keitele_tlc.toml -j 7 --release --out build/release/keitele_tlc
+signoff run signoff/keitele_tlc_125.toml -j 7 --release --out build/release/keitele_tlc_125
 ```
 
-Release 1.1 and 1.0 are rebuilt from their own commits (43f0615 and
-447b22a), each with `make signoff THREADS=8` there.
+The thread count is part of the recipe: the flow repeats exactly only at a
+fixed count. Release 1.1 and 1.0 are rebuilt from their own commits
+(43f0615 and 447b22a), each with `make signoff THREADS=8` there.
 
-## Release 1.1 (signed off)
+## Release 1.1 (signed off, superseded by 2.0)
 
 Release 1.1 adds the adaptation freeze: bit 10 of the configuration
 packet, taken at the next chirp start, stops every store write and flag
@@ -142,33 +151,33 @@ configuration with its frozen table and goals.
 
 ## Targets and results
 
-Figures are from release 1.1's run r19 (commit 43f0615) and its
-sign-off command on the ECO's layout, on the extracted layout with 5% OCV
-and the specification's uncertainty, unless a row names another source.
-Release 1.0's figures (run r17) are in doc/release.rst.
+Figures are from release 2.0's sign-off run r21 (commit 80e826e) and its
+sign-off runs of both grades, on the extracted layout with 5% OCV and the
+specification's uncertainty, unless a row names another source. Release
+1.1's figures (run r19) and 1.0's (run r17) are in doc/release.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period | 8.51 ns, setup met at slow | met, +0.162 ns at slow in func, capture, bist and jtag | r19 |
-| hold | met at every corner | met, +0.024 ns at fast, +0.052 ns at typ, +0.100 ns at slow | r19 |
-| shift at 50 MHz | met | setup +4.738 ns at slow; hold +0.024 ns at fast | r19 |
-| chirp time | 256 cycles | 256 cycles (`FIGURE chirp_cycles`) | testbench `workload`, r19 |
-| latency | at most 8 cycles | 6 cycles (`FIGURE latency_cycles`) | testbench `workload`, r19 |
-| cells | 31,000 planned, 62,000 ceiling | 45,073 at synthesis of the patched copy; 44,929 for release 1.0; 37,984 by unit, 36,892 without buffers | r19; r17; by unit r06 |
-| utilization | 53% | 53.10% after routing | r19 |
-| outline | about 1.6:1, fixed at RTL freeze | core 2,822.40 x 1,761.48 um (1.602:1), die 2,852.16 x 1,791.72 um (5,110,272 um2, goal 5,097,000 to 5,123,000), release 1.0's | r19 |
-| scan chains | 16, lengths within 2 | 16, 256 to 258 cells | r19 |
-| scan hop | at most 150 um | 136.4 um | r19 |
-| lockup latches | at every change of clock domain | 8 | r19 |
-| hold buffers | under 10% of cell area | 1.72% (747 cells, 12,323 um2) | r19 |
-| static IR drop, workload window | 1.6% | 0.69% on VDD (7.49 mV), 0.68% on VSS, at 79.17 mW | r19 |
-| static IR drop, scan shift | 2% | 0.32% on VDD, 0.25% on VSS | r19 |
-| clock pin slew, typical | 150 ps | 113.7 ps | r19 |
-| DRC | clean | clean (3 of 3 items) | r19 |
-| LVS | clean | clean (11 of 11 items) | r19 |
-| routing | no violation | no open, short or rule violation; no antenna violation | r19 |
-| coverage | 90% of lines and branches | 100% lines (531), 100% branches (241), patched copy | r19 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20, patched copy | r19 |
+| clk_core period | 8.51 ns, setup met at slow; 8.0 ns in the 125 MHz grade | met, +0.674 ns at 8.51 ns and +0.304 ns at 8.0 ns, at slow in func, capture, bist and jtag | r21 |
+| hold | met at every corner | met, +0.055 ns at fast, +0.105 ns at typ, +0.178 ns at slow | r21 |
+| shift at 50 MHz | met | setup +4.664 ns at slow; hold +0.066 ns at fast | r21 |
+| chirp time | 256 cycles | 256 cycles (`FIGURE chirp_cycles`), both grades | testbench `workload`, r21 |
+| latency | at most 8 cycles | 6 cycles (`FIGURE latency_cycles`), both grades | testbench `workload`, r21 |
+| cells | 31,000 planned, 62,000 ceiling | 45,516 at synthesis, 50,600 placed; 36,377 logic cells | r21 |
+| utilization | 53% | 53.11% after routing | r21 |
+| outline | about 1.6:1, fixed at RTL freeze | core 2,822.40 x 1,761.48 um (1.602:1), die 2,852.16 x 1,791.72 um (5,110,272 um2, goal 5,097,000 to 5,123,000), release 1.0's | r21 |
+| scan chains | 16, lengths within 2 | 16, 260 to 261 cells | r21 |
+| scan hop | at most 150 um | 141.8 um | r21 |
+| lockup latches | at every change of clock domain | 10 | r21 |
+| hold buffers | under 10% of cell area | 1.15% (506 cells) | r21 |
+| static IR drop, workload window | 1.6% | 0.68% (7.35 mV) at 79.28 mW at 117.5 MHz; 0.72% (7.81 mV) at 84.31 mW at 125 MHz | r21 |
+| static IR drop, scan shift | 2% | 0.26% on VDD (2.83 mV), 0.25% on VSS (2.71 mV) | r21 |
+| clock pin slew, typical | 150 ps | 136.9 ps | r21 |
+| DRC | clean | clean (3 of 3 items) | r21 |
+| LVS | clean | clean (11 of 11 items) | r21 |
+| routing | no violation | no open, short or rule violation; no antenna violation | r21 |
+| coverage | 90% of lines and branches | 100% lines, 100% branches | r21 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r21 |
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -199,7 +208,7 @@ the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants through `signoff`, the 125 MHz grade's bench, synthesis, floorplan, scan replacement, power grid, placement, placed timing, the floorplan check, chain stitching, the chain check and `signoff run --early` of both grades |
+| `make ci` | the test command, in two streams side by side: testbench, coverage and mutants through `signoff` at 8 threads; and at 7 threads the 125 MHz grade's bench, then synthesis, floorplan, scan replacement, power grid, placement, placed timing, the floorplan check, chain stitching, the chain check and `signoff run --early` of both grades |
 | `make` | synthesis to placement, placed timing, the layout picture and the floorplan check |
 | `make final` | clock tree, global and detailed routing, both ECO rounds, fill and the GDS |
 | `make views` | the hand-off set from the final layout (GDS, LEF, netlist and SPEF once, and for each grade Liberty of every mode and corner each in a session of its own, SDC and timing summaries, named `keitele_tlc_*` at 117.5 MHz and `keitele_tlc_125_*` at 125 MHz), then its read-back |
@@ -234,19 +243,19 @@ measure. Each was seen to fail once on a doctored input
 (`doc/verification.rst`), and eight of them fail on the planted faults of
 every release run (`[[fault]]` in `signoff/keitele_tlc.shared.toml`).
 
-| check | script | release 1.1, r19 |
+| check | script | release 2.0, r21 |
 |---|---|---|
 | floorplan: utilization of the outline and of the placed design, aspect, keep-outs, pin sides, macro rows and orientation, routing layers | `scripts/check_floorplan.tcl` | pass (placement) |
-| scan chains: count, balance, hops, lockup latches, chain ends | `scripts/check_chains.py` | pass |
-| scan shift through every chain on the final netlist, no macro access in scan mode | `tests/scan/run_scan_sim.py` | pass |
-| scan exit by BYPASS and `trst_n` in mid-shift on the final netlist, two-state and four-state | `tests/scan/run_scan_sim.py --test exit`, `--test trst` | pass, both simulators |
-| control outputs known after reset, final netlist | `tests/gates/run_gate_sim.py reset` | pass |
-| MBIST through the TAP on the final netlist | `tests/gates/run_gate_sim.py mbist` | pass, and fails on the injected fault |
-| hold-buffer share: every cell marked by hold repair, every kit delay cell and every hold cell name | `scripts/check_hold_share.tcl` | pass, 1.72% (748 cells as counted now; t01: 1.15%) |
-| pins equal to release 1.1's committed table (`flow/pins_release_1_1.csv`, written by `scripts/write_pin_table.tcl`) | `scripts/check_pins.tcl` | t01: pass, 241 of 241 |
-| utilization and aspect ratio, 52.5% to 53.5% | `scripts/check_utilization.tcl` | pass, 53.10%, 1.602:1 |
-| IR drop at scan-shift activity | `scripts/check_ir_shift.tcl` | pass, 0.32% |
-| hand-off set read back | `scripts/check_views.py` | pass |
+| scan chains: count, balance, hops, lockup latches, chain ends | `scripts/check_chains.py` | pass, 16 of 260 to 261 cells, hop 141.8 um, 10 lockup latches |
+| scan shift through every chain on the final netlist, no macro access in scan mode | `tests/scan/run_scan_sim.py` | pass, 16 of 16 chains, at both grades |
+| scan exit by BYPASS and `trst_n` in mid-shift on the final netlist, two-state and four-state | `tests/scan/run_scan_sim.py --test exit`, `--test trst` | pass, 8 of 8 and 9 of 9, both simulators, at both grades |
+| control outputs known after reset, final netlist | `tests/gates/run_gate_sim.py reset` | pass, at both grades |
+| MBIST through the TAP on the final netlist | `tests/gates/run_gate_sim.py mbist` | pass (175.9 us at 8.51 ns, 169.9 us at 8.0 ns), and reports the injected fault (fail bits 00001000000000) at both grades |
+| hold-buffer share: every cell marked by hold repair, every kit delay cell and every hold cell name | `scripts/check_hold_share.tcl` | pass, 1.15% (506 cells; release 1.1: 1.72%, 748 cells as counted now) |
+| pins equal to release 1.1's committed table (`flow/pins_release_1_1.csv`, written by `scripts/write_pin_table.tcl`) | `scripts/check_pins.tcl` | pass, 241 of 241 |
+| utilization and aspect ratio, 52.5% to 53.5% | `scripts/check_utilization.tcl` | pass, 53.11%, 1.602:1 |
+| IR drop at scan-shift activity | `scripts/check_ir_shift.tcl` | pass, 0.26% on VDD, 0.25% on VSS |
+| hand-off set read back | `scripts/check_views.py` | pass, both grades |
 
 ## Documents
 
