@@ -539,7 +539,12 @@ configuration runs them at its own period (``period_ns`` 8.51 or 8.0).
 In the sign-off run r21 (commit 80e826e) both grades passed bench 16 of
 16 items, coverage 100% of lines and branches, and mutants 28 of 30 and
 19 of 20 in control, the survivors being release 1.1's three. CI runs
-the bench with coverage and mutants at 117.5 MHz and the bench at 125 MHz.
+the bench with coverage and mutants at 117.5 MHz and the bench at 125 MHz,
+in two streams side by side with the flow through placement: ``.ci/run``
+on a clean clone of commit b86059b with an empty HOME passed its 12
+targets in 907 s (bench stream 906 s; 125 MHz bench 424 s, then the flow
+and the early runs 471 s), against 1,871 s one after another on commit
+b99f776.
 
 The project's gate-level and scan checks ran on r21's final netlist at
 both periods (``CORE_PERIOD_NS_CHECK`` 8.51 and 8.0): scan shift 16 of 16
