@@ -199,7 +199,7 @@ $(BUILD)/6_final.png: $(STAMPS)/routed_picture.hash
 # if any run or check failed. Each run takes at most 7 jobs, so that the
 # two together stay within the 15 cores.
 GRADE_CHECKS := scan-sim scan-exit-sim trst-shift-sim scan-exit-sim-4state trst-shift-sim-4state gate-sim mbist-gate-sim
-PROJECT_CHECKS := chains-check tap-description hold-share utilization pins-check ir-shift $(GRADE_CHECKS)
+PROJECT_CHECKS := chains-check tap-description hold-share utilization pins-check ir-shift decap-capacitance $(GRADE_CHECKS)
 SIGNOFF_JOBS ?= $(shell echo $$(( $(THREADS) < 7 ? $(THREADS) : 7 )))
 
 .PHONY: release-signoff

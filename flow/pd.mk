@@ -6,7 +6,7 @@ PD_MODES := func shift
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := shift capture bist jtag
 
-.PHONY: views views-check pd-reports layout-picture hold-share utilization ir-shift rc-compare
+.PHONY: views views-check pd-reports layout-picture hold-share utilization decap-capacitance ir-shift rc-compare
 
 # timing after each stage, slow and fast corners
 pd-reports: $(foreach stage,5_cts 6_grt 6_route 6_final,$(foreach mode,$(PD_MODES),$(REPORTS)/$(stage)_$(mode).rpt))
@@ -77,6 +77,16 @@ hold-share:
 utilization:
 	mkdir -p $(CHECK_OUT)
 	( time FINAL_DB=$(FINAL_DB) $(OPENROAD) scripts/check_utilization.tcl ) 2>&1 | tee $(CHECK_OUT)/utilization.log
+
+# decap capacitance between VDD and VSS, per cell from the kit's cell
+# netlists in ngspice and in total from the placed counts
+FINAL_DEF ?= $(BUILD)/6_final.def
+DECAP_NETLIST ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/spice/sg13g2_stdcell.spice
+
+decap-capacitance:
+	mkdir -p $(CHECK_OUT)
+	( time python3 scripts/decap_capacitance.py --netlist $(DECAP_NETLIST) --def $(FINAL_DEF) \
+	  --out $(CHECK_OUT)/decap_capacitance.rpt ) 2>&1 | tee $(CHECK_OUT)/decap_capacitance.log
 
 ir-shift:
 	mkdir -p $(CHECK_OUT)

@@ -148,3 +148,11 @@ command = "make hold-share FINAL_DB=$layout/6_final.odb CHECK_OUT=build/fault_ch
 says = "hold share: FAIL"
 needs = ["$layout/6_final.odb"]
 release = true
+
+[[fault]]
+name = "fill_without_decap"
+build = "python3 tests/faults/plain_fill_def.py $layout/6_final.def"
+command = "make decap-capacitance FINAL_DEF=$layout/6_final.def CHECK_OUT=build/fault_checks"
+says = "no decap cell (sg13g2_decap_4, sg13g2_decap_8) is placed"
+needs = ["$layout/6_final.def"]
+release = true

@@ -5,12 +5,42 @@ source flow/scripts/open.tcl
 set block [ord::get_db_block]
 set design [$block getName]
 
-# fill
-# Plain fill cells only: the decap cells break Metal1 spacing (M1.b) here.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# decap and fill
+# Each free gap takes the widest cells that fit, so every gap of four sites
+# or more holds decap cells (sg13g2_decap_8 is seven sites wide) and only
+# gaps and remainders of one to three sites take plain fill.
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 check_supplies
+
+# free row area by master
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set spacer_count {}
+set spacer_area {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    dict incr spacer_count [$master getName]
+    dict set spacer_area [$master getName] [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set free_area 0.0
+set decap_area 0.0
+file mkdir $build/reports
+set report [open $build/reports/6_fill.rpt w]
+foreach name [lsort [dict keys $spacer_count]] {
+  set area [expr {[dict get $spacer_count $name] * [dict get $spacer_area $name]}]
+  set free_area [expr {$free_area + $area}]
+  if {[string match *decap* $name]} {
+    set decap_area [expr {$decap_area + $area}]
+  }
+  puts $report [format "%-16s %7d cells %12.1f um2" $name [dict get $spacer_count $name] $area]
+}
+puts $report [format "decap share of the free row area: %.1f%% (%.1f of %.1f um2)" \
+  [expr {100 * $decap_area / $free_area}] $decap_area $free_area]
+close $report
+puts [exec cat $build/reports/6_fill.rpt]
 
 # final database and views
 write_db $build/6_final.odb
