@@ -303,3 +303,13 @@ A record of each run is in the file named in the first column.
      - 0
      - 0
      - 717,653
+   * - ``d01_decap_fill`` (d01, d02)
+     - db05fca, dd542ac
+     - finish stage with decap cells on r21's ``6_eco2.odb``, then the
+       command's drc, lvs and layout checks
+     - r21's (same routed wires)
+     - 0
+     - r21's
+     - 0
+     - 0
+     - 717,653

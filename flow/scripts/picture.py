@@ -17,15 +17,20 @@ top = placed.top_cell()
 picture = pya.Layout()
 picture.dbu = placed.dbu
 canvas = picture.create_cell("keitele_tlc")
-layers = {name: picture.layer(number, 0) for number, name in enumerate(["outline", "cells", "macros", "pins"], 1)}
+layers = {name: picture.layer(number, 0) for number, name in enumerate(["outline", "decap", "cells", "macros", "pins"], 1)}
 
 cells = pya.Region()
+decap = pya.Region()
 for instance in top.each_inst():
     box = instance.bbox()
-    if instance.cell.name.startswith("RM_IHPSG13"):
+    name = instance.cell.name
+    if name.startswith("RM_IHPSG13"):
         canvas.shapes(layers["macros"]).insert(box)
-    elif instance.cell.name.startswith("sg13g2_") and not instance.cell.name.startswith("sg13g2_fill"):
+    elif name.startswith("sg13g2_decap"):
+        decap.insert(box.enlarged(2000, 2000))
+    elif name.startswith("sg13g2_") and not name.startswith("sg13g2_fill"):
         cells.insert(box.enlarged(2000, 2000))
+canvas.shapes(layers["decap"]).insert(decap.merged().sized(-2000))
 canvas.shapes(layers["cells"]).insert(cells.merged().sized(-2000))
 canvas.shapes(layers["outline"]).insert(top.bbox())
 for index in placed.layer_indexes():
@@ -38,7 +43,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.show_layout(picture, False)
 view.clear_layers()
-styles = [("outline", "#000000", 1), ("cells", "#2e7d32", 0),
+styles = [("outline", "#000000", 1), ("decap", "#c5e1a5", 0), ("cells", "#2e7d32", 0),
           ("macros", "#455a64", 0), ("pins", "#e65100", 0)]
 for name, color, stipple in styles:
     node = pya.LayerPropertiesNode()
