@@ -20,9 +20,10 @@ and the chain and TAP descriptions serve both, and each grade has its own
 constraints, timing models and timing reports, named after its sign-off
 configuration. The 117.5 MHz grade keeps release 1.1's names
 (``keitele_tlc_*``), and the 125 MHz grade's files are
-``keitele_tlc_125_*``. Every built file below comes from run r21 at
-commit 80e826e, the sign-off run of release 2.0 (``make signoff
-THREADS=8`` from a clean checkout, see Keitele-TLC release 2.0).
+``keitele_tlc_125_*``. Every built file below comes from run r22 at
+commit dd542ac, the sign-off run of release 2.1 (``make signoff
+THREADS=8`` from a clean checkout, see Keitele-TLC releases, Release 2.1).
+Release 2.1 is release 2.0's layout with decap cells in the free rows.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +44,8 @@ THREADS=8`` from a clean checkout, see Keitele-TLC release 2.0).
      - both
    * - ``keitele_tlc.v``
      - netlist of the final layout with the stitched chains, lockup
-       latches, clock tree and repair buffers
+       latches, clock tree and repair buffers, and the fill and decap cells
+       as instances without signal pins
      - ``make views``, ``write_verilog`` in the slow func session of the
        117.5 MHz grade
      - both
@@ -298,6 +300,46 @@ The static drop inside the block is held to 1.6% of the supply at
 full-rate power, which is 2% at 1.25 times that power. The drop of the
 chip's own grid up to these taps comes on top, so the chip's share of the
 supply budget must allow for both.
+
+Decoupling
+~~~~~~~~~~
+
+From release 2.1 the free row area holds the kit's decap cells, placed at
+the fill stage after routing, so they carry no signal wire. Each free gap
+of four sites or more takes them, and only gaps and remainders of one to
+three sites keep plain fill cells. The capacitance of each cell is taken
+from the kit's cell netlist in ngspice at the typical corner and 1.2 V
+(``make decap-capacitance``).
+
+.. list-table:: Decap cells of release 2.1 (run r22)
+   :header-rows: 1
+
+   * - supply pair
+     - cell
+     - capacitance per cell
+     - cells placed
+     - capacitance
+   * - VDD to VSS
+     - ``sg13g2_decap_8``
+     - 35.47 fF
+     - 143,047
+     - 5,074.6 pF
+   * - VDD to VSS
+     - ``sg13g2_decap_4``
+     - 17.92 fF
+     - 13,643
+     - 244.5 pF
+   * - VDD to VSS
+     - total
+     -
+     - 156,690
+     - 5.319 nF
+
+The block has one supply pair. The decap cells take 95.8% of the free row
+area (1,915,827 of 1,999,017 um2), and plain fill the other 83,190 um2. Their
+leakage is part of the sign-off power. No dynamic IR analysis is run,
+because the specification's IR limit is static. The capacitance above is
+given for the chip's own analysis of supply noise.
 
 Clocks
 ------
@@ -713,6 +755,30 @@ Status register
 ``tap.json`` gives the same map. In run r08 the gate-level MBIST test with
 a stuck bit planted in ``u_lane1.u_coef3`` read status ``0401``, which is
 done and bit 10.
+
+Changes from release 2.0
+------------------------
+
+Release 2.1 is release 2.0's layout with decap cells in the free row area
+(Decoupling). It is a drop-in for release 2.0. Every logic cell, clock
+buffer, port and signal wire is where release 2.0 has it, because the
+fill stage reads the same routed database byte for byte, so the timing of
+every path, the chains and the constraints are release 2.0's.
+
+* The GDS, the DEF and the netlists hold 156,690 decap cells and 30,727
+  plain fill cells in place of release 2.0's 174,321 fill cells. The
+  netlist ``keitele_tlc.v`` lists them as it lists fill cells, as
+  instances without signal pins.
+* The abstract, the SDC and the timing reports of each grade are byte
+  for byte those of run r21, and the parasitics differ only in the date
+  and in the name map, which lists the decap cells. The Liberty models
+  differ from release 2.0's only in the block's ``area`` attribute
+  (4,642,275 against 4,641,857 um2), a rounding of the model writer. The
+  sum of the Liberty areas of every instance is 4,642,355.6 um2 in both
+  layouts.
+* The sign-off power grows by the decap cells' leakage, 0.030 mW at the
+  slow corner (79.31 against 79.28 mW at 117.5 MHz, 84.34 against
+  84.31 mW at 125 MHz).
 
 Changes from release 1.1
 ------------------------

@@ -1,27 +1,162 @@
 Keitele-TLC releases
 ====================
 
-Each release is named by the commit whose clean build it is. Release 2.0
+Each release is named by the commit whose clean build it is. Release 2.1
 is the current one.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's layout with decoupling capacitor (decap)
+cells in the free row area, where release 2.0 has plain fill cells only.
+The finish stage places ``sg13g2_decap_8``, ``sg13g2_decap_4``,
+``sg13g2_fill_2`` and ``sg13g2_fill_1``, widest first, so every free gap
+of four sites or more holds decap cells and only gaps and remainders of
+one to three sites keep plain fill. Nothing before fill changes: the
+database that enters the finish stage equals release 2.0's byte for byte
+(``6_eco2.odb``, SHA-1 671b1bcd...), so the function, every logic cell and
+every signal wire, and therefore every timing figure, are release 2.0's.
+Release 2.0 filled with plain cells because the decap cells were said to
+break Metal1 spacing (M1.b). The trial d01 put them on release 2.0's
+routed database, and the sign-off DRC found no marker
+(runs/d01_decap_fill.rst). Every cell keeps its inner Metal1 at least
+0.105 um inside its edge, and signal Metal1 is only the Via1 enclosures at
+the pins, the closest of them 0.415 um from a decap cell's metal.
+
+``make signoff THREADS=8`` on a clean clone of commit dd542ac into an
+empty build folder, in one piece (run r22, 10,257 s, 2 h 51 min), gave SIGNOFF PASS
+at both grades, ``keitele_tlc: 30 passed`` and ``keitele_tlc_125: 30
+passed`` (frozen, rebuilt, levels and faults not applicable), and every
+project check passed. The release runs on r22's build folder, ``signoff
+run signoff/<grade>.toml -j 7 --release --out build/release/<grade>`` side
+by side, gave SIGNOFF PASS for both in 50:59 and 51:19, ``keitele_tlc: 31
+passed`` and ``keitele_tlc_125: 31 passed``, with the nine planted faults
+caught and record 19 of 19 at each (frozen, rebuilt and levels not
+applicable). The run record is runs/r22_release_2_1.rst.
+
+Release 2.1 is rebuilt from a clean checkout of commit dd542ac with the
+commands of release 2.0 (Release 2.0, Rebuilding). Later commits change
+only the routed picture's colours (``flow/scripts/picture.py``, commit
+f31e48d), ``doc/``, ``runs/`` and the README. Release 2.0 stays
+rebuildable from commit 80e826e.
+
+.. list-table:: Release 2.1 against release 2.0
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (r21)
+     - release 2.1 (r22)
+   * - free row area, 1,999,017 um2
+     - plain fill, 174,321 cells
+     - 95.8% decap (156,690 cells), 4.2% plain fill (30,727 cells, 83,190 um2)
+   * - decap capacitance, VDD to VSS
+     - none
+     - 5.319 nF (35.47 fF per ``sg13g2_decap_8``, 17.92 fF per ``sg13g2_decap_4``)
+   * - worst setup at slow, 8.51 ns and 8.0 ns
+     - +0.674 ns, +0.304 ns
+     - the same
+   * - worst hold at fast, typ, slow
+     - +0.055, +0.105, +0.178 ns
+     - the same
+   * - power in the workload window, 8.51 ns and 8.0 ns
+     - 79.28 mW, 84.31 mW
+     - 79.31 mW, 84.34 mW (0.030 mW of decap leakage)
+   * - IR drop in the workload window, 8.51 ns and 8.0 ns
+     - 0.68%, 0.72%
+     - 0.67%, 0.72%
+   * - IR drop at scan shift, VDD and VSS
+     - 0.26%, 0.25%
+     - 0.47%, 0.26%
+   * - utilization, hold share
+     - 53.11%, 1.15%
+     - 53.11%, 1.15%
+   * - LVS, instances compared
+     - 224,935
+     - 238,031
+   * - DRC, LVS, routing, antenna
+     - 3, 11, 6 and 1 items passed
+     - the same, 0 DRC markers
+
+For the chip team the abstract, the SDC and the timing reports are
+release 2.0's byte for byte, and the Liberty models differ only in the
+block's ``area`` attribute, a rounding of the model writer (Keitele-TLC
+integration, Changes from release 2.0, and Decoupling).
+
+Known limitations of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The scan-shift IR drop on VDD rose from 0.26% to 0.47% with the same
+  power and the same average drop. The rise sits in one pocket of the rail
+  at (450 to 465, 321) um. The decap cells add no metal and 0.03 mW of
+  leakage, so the change is taken to come from how the analysis attaches
+  cell currents to its grid nodes. This was not analysed further.
+* No dynamic IR analysis is run, because the specification's IR limit is
+  static, so the benefit of the decap capacitance is not quantified here.
+* The kit's density rules are left out of DRC, as in every release.
+* The decap capacitance is simulated at the typical corner and 1.2 V only.
+* Run r22's first 25 minutes ran beside trial d01's sign-off runs, so its
+  early stage times are longer than alone. The results do not depend on
+  it, since the thread count is fixed.
+* Release 2.0's limitations hold unchanged.
 
 Release 2.0
 -----------
 
 Release 2.0 is a new layout of release 1.1's function for two speed
-grades, 117.5 MHz and 125 MHz (doc/speed_grade.rst), and a drop-in for
-release 1.1 (doc/integration.rst, Changes from release 1.1). ``make signoff
-THREADS=8`` on a clean clone of commit 80e826e into an empty build folder
-(run r21, 9,372 s, 2 h 36 min) gave SIGNOFF PASS at both grades, ``keitele_tlc:
-30 passed`` and ``keitele_tlc_125: 30 passed``, and every project check
-passed, those that depend on the clk_core period at both grades. The
-release runs on r21's build folder, ``signoff run signoff/<grade>.toml -j 7
---release --out build/release/<grade>`` side by side, gave
-SIGNOFF PASS for both, ``keitele_tlc: 31 passed`` and ``keitele_tlc_125: 31
-passed``, with the eight planted faults caught and record 19 of 19 at
-each (frozen, rebuilt and levels not applicable). r21's final database equals that of the trial t01
-(commit 02dd51d) byte for byte. Commits after 80e826e change only the CI
-target's scheduling, the writing of the 125 MHz design file, README,
-``doc/`` and ``runs/``. The run record is runs/r21_release_2_0.rst.
+grades, signed off at 117.5 MHz against the specification's limits
+(``signoff/keitele_tlc.toml``) and at 125 MHz
+(``signoff/keitele_tlc_125.toml``) on the same database. It is a drop-in
+for release 1.1, with the same outline, ports and port positions, supply
+taps, chain count, scan ports, TAP and MBIST status map (Keitele-TLC
+integration, Changes from release 1.1). The freeze is folded into the
+sources. The layout takes the ``g`` adder as a carry-select adder over
+edges 6 to 8, fixes the capture flops at the macros' pins and places the
+macros' clock pins 0.7 ns ahead of the mean register clock arrival. The
+grades' budgets, the path classes at 8.0 ns and these changes are given in
+125 MHz speed grade (Budgets, Paths at 8.0 ns, Changes), and their review
+in Design review, 125 MHz speed grade (rows R32 to R41).
+
+``make signoff THREADS=8`` on a clean clone of commit 80e826e into an
+empty build folder, in one piece (run r21, 9,372 s, 2 h 36 min), gave
+SIGNOFF PASS at both grades, ``keitele_tlc: 30 passed`` and
+``keitele_tlc_125: 30 passed`` (frozen, rebuilt, levels and faults not
+applicable). Every project check passed, and those that depend on the
+clk_core period passed at both grades (Verification, Release 2.0: two
+speed grades). The release runs on r21's build folder, ``signoff run
+signoff/<grade>.toml -j 7 --release --out build/release/<grade>`` side by
+side, gave SIGNOFF PASS for both in 38:11 and 38:20, ``keitele_tlc: 31
+passed`` and ``keitele_tlc_125: 31 passed``, with the eight planted faults
+caught and record 19 of 19 at each (frozen, rebuilt and levels not
+applicable).
+
+r21's final database equals that of the trial t01 (commit 02dd51d) byte
+for byte, so the routed picture of release 2.0
+(``doc/images/keitele_tlc_2_0_routed.png``), drawn from t01's final DEF,
+serves for r21 as well. Commits after 80e826e change only the CI target's
+scheduling (the two streams of ``make ci`` side by side), the writing of
+the 125 MHz design file (only when its text changes), README, ``doc/`` and
+``runs/``. No flow input changes. The run record is
+runs/r21_release_2_0.rst.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout of commit 80e826e, with the tools that the README
+lists::
+
+    make signoff THREADS=8
+    signoff run signoff/keitele_tlc.toml -j 7 --release --out build/release/keitele_tlc
+    signoff run signoff/keitele_tlc_125.toml -j 7 --release --out build/release/keitele_tlc_125
+
+The thread count is part of the recipe, since the flow repeats exactly
+only at a fixed count (Release 1.0, Rebuilding).
+
+Figures
+~~~~~~~
+
+Every slack below meets its limit. Release 1.1's figures are from run r19
+(commit 43f0615), release 2.0's from r21's sign-off runs and project
+checks (commit 80e826e).
 
 .. list-table:: Worst slack (ns), run r21, extracted layout
    :header-rows: 1
@@ -55,19 +190,75 @@ Release 1.1's shift figures at typ and fast and its capture and shift hold
 figures are release 1.0's (run r17), which r19 matched within 1 ps in
 every mode and corner.
 
-Other figures of r21: standard cells 717,653 um2 against the outline's
-budget of 736,964 um2, utilization 53.11%, 45,516 cells at synthesis and
-50,600 placed; clock insertion at slow 2.729 ns (r19: 2.944 ns), skew
-0.668 ns (r19: 0.654 ns), clock-pin slew at typical 136.9 ps; power 79.28
-mW at 8.51 ns and 84.31 mW at 8.0 ns, IR drop in the workload window 0.68%
-and 0.72%, at scan shift 0.26% on VDD and 0.25% on VSS; 16 chains of 260
-to 261 cells, longest hop 141.8 um, 10 lockup latches; hold cells 1.15%
-(506 cells, every one marked by hold repair); 241 of 241 pins equal to
-release 1.1's; DRC, LVS, routing and antenna clean. The bench passes 16 of
-16 items at each grade's period, with 100% of lines and branches and
-mutants 28 of 30 and 19 of 20 (the same three survivors as release 1.1).
+.. list-table:: Other figures, release 1.1 and release 2.0
+   :header-rows: 1
 
-Known limitations:
+   * - figure
+     - limit
+     - release 1.1 (r19)
+     - r21 at 117.5 MHz
+     - r21 at 125 MHz
+   * - standard cells
+     - at most 736,964 um2 (the outline's budget)
+     - 717,025 um2
+     - 717,653 um2
+     - the same
+   * - utilization
+     - 52.5 to 53.5%
+     - 53.10%
+     - 53.11%
+     - the same
+   * - IR drop, workload window
+     - 1.6%
+     - 0.69% at 79.17 mW
+     - 0.68% (7.35 mV) at 79.28 mW
+     - 0.72% (7.81 mV) at 84.31 mW
+   * - IR drop, scan shift (VDD, VSS)
+     - 2%
+     - 0.32%, 0.25%
+     - 0.26% (2.83 mV), 0.25% (2.71 mV)
+     - the same, as the shift clocks do not depend on the grade
+   * - clock insertion, skew at slow
+     -
+     - 2.944 ns, 0.654 ns
+     - 2.729 ns, 0.668 ns
+     - the same
+   * - clock-pin slew, typical
+     - 150 ps
+     - 113.7 ps
+     - 136.9 ps
+     - the same
+   * - chains, longest hop, lockup latches
+     - 16 within 2, 150 um
+     - 256 to 258, 136.4 um, 8
+     - 260 to 261, 141.8 um, 10
+     - the same
+   * - hold cells
+     - under 10%
+     - 1.72%
+     - 1.15% (506 cells, every one marked by hold repair)
+     - the same
+   * - pins against release 1.1
+     - equal
+     -
+     - 241 of 241 equal
+     - the same
+   * - DRC, LVS, routing, antenna
+     - clean
+     - clean
+     - clean (3 of 3, 11 of 11, 6 of 6 and 1 of 1 items)
+     - the same
+   * - bench, coverage, mutants
+     - 12 runs, 90%, 26 of 30 and 14 of 20
+     - pass, 100%, 28 of 30 and 19 of 20
+     - 16 of 16 items, 100% of lines and branches, 28 of 30 and 19 of 20
+     - 16 of 16 items, 100%, 28 of 30 and 19 of 20
+
+r21 gave 45,516 cells at synthesis, 50,600 placed and 36,377 logic cells.
+The three surviving mutants are release 1.1's.
+
+Known limitations of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The Icarus runs of the project's gate-level and scan checks take release
   1.0's model of the macro core (``tests/models/tlc_sram_2p_icarus.sv``),
@@ -94,19 +285,28 @@ Release 1.1
 -----------
 
 Release 1.1 adds the adaptation freeze (Keitele-TLC specification,
-Freeze). It is an ECO on release 1.0's final routed database
-(doc/eco_freeze.rst): release 1.0's RTL, testbench, constraints and flow
-scripts are unchanged, the RTL, model and bench change is the patch
-``eco/freeze.patch``, and a script edits the routed database.
+Freeze, and Keitele-TLC interface). Bit 10 of the configuration packet,
+taken at the next chirp start, stops every store write and flag change
+while every bin is cancelled as before. The freeze is an ECO on release
+1.0's final routed database (Adaptation freeze ECO). Release 1.0's RTL,
+testbench, constraints and flow scripts are unchanged. The RTL, model and
+bench change is the patch ``eco/freeze.patch``, which ``make`` applies to
+a copy of the sources, and a script edits the routed database. The
+changes from release 1.0 for the chip team are in Keitele-TLC
+integration, Changes from release 1.0.
+
 ``make signoff THREADS=8`` on a clean checkout of commit 43f0615 into an
-empty build folder (run r19, 8,728 s, 2 h 25 min) gave SIGNOFF PASS for release 1.0 and
-for the ECO, with every project check passing on both final netlists. The
-release run on the ECO, ``signoff run signoff/keitele_tlc_freeze.toml -D
-layout=build/keitele_tlc_freeze -j 6 --release``, gave SIGNOFF PASS with
-the six planted faults caught, on the folder of trial run f04, whose ECO
-database equals r19's byte for byte. Commits after 43f0615 change only the
-README, ``doc/`` and ``runs/``. The run records are in
-``runs/f01_f04_freeze_eco.rst`` and ``runs/r19_freeze_release.rst``.
+empty build folder, in one piece (run r19, 8,728 s, 2 h 25 min), gave
+SIGNOFF PASS for release 1.0 (``signoff/keitele_tlc.toml``, 30 passed)
+and for the ECO (``signoff/keitele_tlc_freeze.toml``, 31 passed, with
+rebuilt, levels and faults not applicable), and every project check
+passed on both final netlists. The release run on the ECO, ``signoff run
+signoff/keitele_tlc_freeze.toml -D layout=build/keitele_tlc_freeze -j 6
+--release``, gave SIGNOFF PASS (32 passed, faults 6 of 6, record 19 of
+19) on the folder of trial run f04, whose ECO database, final netlist,
+DEF and chain description equal r19's byte for byte. Commits after
+43f0615 change only the README, ``doc/`` and ``runs/``. The run records
+are in ``runs/f01_f04_freeze_eco.rst`` and ``runs/r19_freeze_release.rst``.
 
 Rebuilding
 ~~~~~~~~~~
@@ -134,14 +334,15 @@ hold muxes, an ``or2`` on the one gate input through which the active
 bypass reaches the 13 flag registers, and a ``nor2b`` on the shared D net
 of the four ``update[1]`` registers. The timing round added one delay cell
 at the scan input of the active freeze register. The goals were set from
-the plan before the first run.
+the plan before the first run, and the ECO's sign-off configuration
+(``signoff/keitele_tlc_freeze.toml``) holds them.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - goal
-     - release 1.1
+     - release 1.1 (r19, commit 43f0615)
    * - cells added
      - at most 40
      - 7
@@ -150,7 +351,8 @@ the plan before the first run.
      - 0, 0, 0
    * - nets rerouted
      - at most 100
-     - 62, of which 21 are on the new cells' pins
+     - 62, of which 21 are on the new cells' pins and the rest are the
+       router's neighbours
    * - ports, pins, pin order, outline, placement
      - as release 1.0
      - unchanged (``frozen``, 5 of 5)
@@ -196,8 +398,9 @@ Other figures of release 1.1 (r19): 16 chains of 256 to 258 cells
 (chains 4 and 6 took the new registers), longest hop 136.4 um, 8 lockup
 latches; utilization 53.10% and 717,025 um2 of standard cells; static IR
 drop 0.69% on VDD and 0.68% on VSS in the workload window (79.17 mW), and
-0.32% on VDD and 0.25% on VSS at scan shift; hold cells 1.72% of cell
-area; DRC and LVS clean, no routing or antenna violation. On the patched
+0.32% on VDD and 0.25% on VSS at scan shift; clock insertion 2.944 ns and
+skew 0.654 ns at slow, clock-pin slew 113.7 ps at typical; hold cells
+1.72% of cell area; DRC and LVS clean, no routing or antenna violation. On the patched
 copy the bench passes its 12 runs, with 100% of lines (531) and branches
 (241) covered and 28 of 30 mutants caught (19 of 20 in control logic, the
 three survivors of release 1.0).
@@ -225,6 +428,18 @@ three survivors of release 1.0).
      - 31,917 (func, bist, jtag), 31,890 (capture), 26,106 (shift)
    * - ``chains.json``; ``tap.json``
      - 1,125,109; 2,859
+
+Closed and open
+~~~~~~~~~~~~~~~
+
+Release 1.1 closed the freeze's specification, interface and integration
+notes, its design review (R19 to R31), the patch with the bench's six
+freeze cases, the gate-level change with its chain insertion, the
+incremental route of the touched nets, the targeted hold round, fill, GDS,
+the hand-off set of release 1.1 with its read-back, and the ECO's sign-off
+configuration with its frozen table and goals. Nothing of the ECO is left
+open against its goals or the limits. The known limitations below and
+those of release 1.0 remain open.
 
 Known limitations of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -391,8 +606,8 @@ cells after routing; static IR drop 0.69% in the workload window (79.2 mW)
 and 0.32% at scan shift; 16 chains of 256 to 257 cells, longest hop
 136.1 um, 8 lockup latches; hold buffers 1.72% of cell area; clock pin
 slew 113.7 ps at typical; DRC and LVS clean, no routing or antenna
-violation. The README holds the full targets table and the slack of every
-mode and corner.
+violation. The README of commit 28d3fe5 holds release 1.0's full targets
+table and the slack of every mode and corner.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -425,3 +640,29 @@ Known limitations
   hold loop as a near copy of its shift-hold loop, and the session setup
   of the views as a near copy of the timing summary's. Both are left as
   run.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8beeda7. Its last changes had these reasons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - every macro enable held low in scan mode
+     - the testbench's scan run on the final netlist flagged macro writes
+       made by the shifting chains (run r03)
+   * - every register kept apart in synthesis (a flow setting, the RTL is
+       unchanged)
+     - the rtl check found 238 registers without a partner, and one merged
+       collar register drove both lanes' macros (run r04)
+
+Standard cells take 711,992 um2 after routing in run r08 (without fill,
+decap and tap cells), and the macros 1,922,843 um2. The outline is fixed
+from these figures at 53% utilization and 1.6:1, with a core of 5,880
+sites by 466 rows (2,822.40 x 1,761.48 um) and a die of 2,852.16 x
+1,791.72 um (5.110 mm2), which the limits hold as the ``die_area_um2``
+goal. The derivation is given in Floorplan and clocking, Outline. Later
+RTL changes need a reason from a report, a review or a failing test.

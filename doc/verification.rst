@@ -213,6 +213,72 @@ Known gaps
 * The MBIST wait before ``BIST_EN`` matters only when ``tck`` is close to
   the ``clk_core`` period, so one run uses 20 ns for both clocks.
 
+Project checks
+--------------
+
+The project's own checks cover what ``signoff`` does not measure. Every
+check was seen to fail once on a doctored input (Project checks seen
+failing, Release 2.0: two speed grades, and Release 2.1: decap cells), and
+nine of them fail on the planted faults of every release run
+(``[[fault]]`` in ``signoff/keitele_tlc.shared.toml``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - script
+     - release 2.1, r22
+   * - floorplan: utilization of the outline and of the placed design,
+       aspect, keep-outs, pin sides, macro rows and orientation, routing
+       layers
+     - ``scripts/check_floorplan.tcl``
+     - pass (placement)
+   * - scan chains: count, balance, hops, lockup latches, chain ends
+     - ``scripts/check_chains.py``
+     - pass, 16 chains of 260 to 261 cells, hop 141.8 um, 10 lockup
+       latches
+   * - scan shift through every chain on the final netlist, no macro
+       access in scan mode
+     - ``tests/scan/run_scan_sim.py``
+     - pass, 16 of 16 chains, at both grades
+   * - scan exit by BYPASS and ``trst_n`` in mid-shift on the final
+       netlist, two-state and four-state
+     - ``tests/scan/run_scan_sim.py --test exit``, ``--test trst``
+     - pass, 8 of 8 and 9 of 9, both simulators, at both
+       grades
+   * - control outputs known after reset, final netlist
+     - ``tests/gates/run_gate_sim.py reset``
+     - pass, at both grades
+   * - MBIST through the TAP on the final netlist
+     - ``tests/gates/run_gate_sim.py mbist``
+     - pass (175.9 us at 8.51 ns, 169.9 us at 8.0 ns), and
+       reports the injected fault (fail bits 00001000000000) at both
+       grades
+   * - hold-buffer share: every cell marked by hold repair, every kit delay
+       cell and every hold cell name
+     - ``scripts/check_hold_share.tcl``
+     - pass, 1.15% (506 cells; release 1.1: 1.72%, 748 cells
+       as counted now)
+   * - pins equal to release 1.1's committed table
+       (``flow/pins_release_1_1.csv``, written by
+       ``scripts/write_pin_table.tcl``)
+     - ``scripts/check_pins.tcl``
+     - pass, 241 of 241
+   * - utilization and aspect ratio, 52.5% to 53.5%
+     - ``scripts/check_utilization.tcl``
+     - pass, 53.11%, 1.602:1
+   * - IR drop at scan-shift activity
+     - ``scripts/check_ir_shift.tcl``
+     - pass, 0.47% on VDD, 0.26% on VSS (release 2.0: 0.26%, 0.25%)
+   * - hand-off set read back
+     - ``scripts/check_views.py``
+     - pass, both grades
+   * - decap capacitance between VDD and VSS, from the kit's cell netlists
+       in ngspice and the placed counts in the final DEF
+     - ``scripts/decap_capacitance.py``
+     - pass, 5.319 nF in 156,690 cells (17.92 fF per ``sg13g2_decap_4``,
+       35.47 fF per ``sg13g2_decap_8``)
+
 Planted faults
 --------------
 
@@ -568,3 +634,41 @@ failed`` (cut chain), ``fail bits 00000000000000, expected
 ``FAIL: chain 9: hop of``, ``utilization: FAIL utilization``, ``hold
 share: FAIL`` for both hold faults, and ``pins: DIFF clk_core box`` for the
 moved pin.
+
+Release 2.1: decap cells
+------------------------
+
+Release 2.1 changes only the fill stage, so the bench, coverage and
+mutants of run r22 repeat release 2.0's (16 of 16 items at each grade,
+533 of 533 lines and 241 of 241 branches, mutants 28 of 30 and 19 of 20),
+and every gate-level and scan check passed on r22's final netlist at both
+periods as on r21's. The hold share and utilization checks leave the
+decap cells out by master, as they leave out fill, and gave 1.15% and
+53.11% on the 2.1 layout.
+
+One check is new. ``make decap-capacitance`` (``scripts/decap_capacitance.py``)
+simulates each decap cell's subcircuit from the kit's cell netlist in
+ngspice at the typical MOS corner, 25 C and 1.2 V, takes the capacitance
+from the imaginary part of the supply current at 1 MHz, and multiplies it
+by the cells placed in the final DEF. It fails when a file, a subcircuit,
+a device or an ngspice result is missing, and when the DEF holds no decap
+cell. It was seen to fail three times on bad inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - printed
+   * - release 2.0's final DEF (run r21), fill cells only
+     - ``decap capacitance: FAIL .../r21/keitele_tlc/6_final.def: no decap
+       cell (sg13g2_decap_4, sg13g2_decap_8) is placed``
+   * - a netlist whose ``sg13g2_decap_4`` subcircuit holds no device
+     - ``decap capacitance: FAIL sg13g2_decap_4: the subcircuit has no
+       devices``
+   * - the planted fault ``fill_without_decap``, every decap cell of the
+       final DEF renamed to a fill cell (``tests/faults/plain_fill_def.py``)
+     - ``no decap cell (sg13g2_decap_4, sg13g2_decap_8) is placed``, in
+       the release runs of r22
+
+In r22's release runs at both grades all nine planted faults were caught,
+the eight of release 2.0 with the same texts as in r21.

@@ -313,3 +313,13 @@ A record of each run is in the file named in the first column.
      - 0
      - 0
      - 717,653
+   * - ``r22_release_2_1`` (r22, release 2.1)
+     - dd542ac
+     - clean ``make signoff``: decap cells at fill, GDS, hand-off views,
+       both grades' sign-off, project checks; then both release runs
+     - +0.304 at 8.0 ns, +0.674 at 8.51 ns
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 717,653

@@ -1,5 +1,5 @@
 r04: clock-tree, routing and ECO scripts after r03
-=================================================
+==================================================
 
 The stage scripts were revised after r03 and rerun on the same stitched
 placement, with fitted wire resistance for the estimates (``rc.tcl``) and

@@ -1,5 +1,5 @@
 r16 and r17: clean make signoff with the hold fix, and the release run
-=====================================================================
+======================================================================
 
 Run r16 is ``make signoff THREADS=8`` on a clean clone of commit 055e523
 (the hold fix of commit 42cfb5e and records), into an empty build folder,
