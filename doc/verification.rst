@@ -672,3 +672,6 @@ cell. It was seen to fail three times on bad inputs:
 
 In r22's release runs at both grades all nine planted faults were caught,
 the eight of release 2.0 with the same texts as in r21.
+
+``.ci/run`` on a clean clone of commit db7645e with an empty HOME passed
+its 12 targets in 876 s.
