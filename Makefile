@@ -55,7 +55,7 @@ $(eval $(call stamp,grt,$(BUILD)/5_cts.odb flow/scripts/open.tcl flow/scripts/rc
 $(eval $(call stamp,route,$(BUILD)/6_grt.odb flow/scripts/open.tcl flow/scripts/rc.tcl flow/scripts/route.tcl flow/scripts/repair.tcl $(SDC)))
 $(eval $(call stamp,eco,$(BUILD)/6_route.odb flow/scripts/open.tcl flow/scripts/rc.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/parasitics.tcl flow/scripts/extract.tcl flow/scripts/repair.tcl $(SDC)))
 $(eval $(call stamp,eco2,$(BUILD)/6_eco.odb flow/scripts/open.tcl flow/scripts/rc.tcl flow/scripts/eco_targets.tcl flow/scripts/eco_route.tcl flow/scripts/parasitics.tcl flow/scripts/extract.tcl flow/scripts/repair.tcl $(SDC)))
-$(eval $(call stamp,final,$(BUILD)/6_eco2.odb flow/scripts/open.tcl flow/scripts/rc.tcl flow/scripts/finish.tcl))
+$(eval $(call stamp,final,$(BUILD)/6_eco2.odb flow/scripts/open.tcl flow/scripts/rc.tcl flow/scripts/finish.tcl flow/scripts/empty_sites.tcl))
 $(eval $(call stamp,routed_picture,$(BUILD)/6_final.def flow/scripts/picture.py))
 
 # synthesis
@@ -199,7 +199,7 @@ $(BUILD)/6_final.png: $(STAMPS)/routed_picture.hash
 # if any run or check failed. Each run takes at most 7 jobs, so that the
 # two together stay within the 15 cores.
 GRADE_CHECKS := scan-sim scan-exit-sim trst-shift-sim scan-exit-sim-4state trst-shift-sim-4state gate-sim mbist-gate-sim
-PROJECT_CHECKS := chains-check tap-description hold-share utilization pins-check ir-shift decap-capacitance $(GRADE_CHECKS)
+PROJECT_CHECKS := chains-check tap-description hold-share utilization pins-check fill-check ir-shift decap-capacitance $(GRADE_CHECKS)
 SIGNOFF_JOBS ?= $(shell echo $$(( $(THREADS) < 7 ? $(THREADS) : 7 )))
 
 .PHONY: release-signoff

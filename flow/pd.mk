@@ -6,7 +6,7 @@ PD_MODES := func shift
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := shift capture bist jtag
 
-.PHONY: views views-check pd-reports layout-picture hold-share utilization decap-capacitance ir-shift rc-compare
+.PHONY: views views-check pd-reports layout-picture hold-share utilization fill-check decap-capacitance ir-shift rc-compare
 
 # timing after each stage, slow and fast corners
 pd-reports: $(foreach stage,5_cts 6_grt 6_route 6_final,$(foreach mode,$(PD_MODES),$(REPORTS)/$(stage)_$(mode).rpt))
@@ -77,6 +77,10 @@ hold-share:
 utilization:
 	mkdir -p $(CHECK_OUT)
 	( time FINAL_DB=$(FINAL_DB) $(OPENROAD) scripts/check_utilization.tcl ) 2>&1 | tee $(CHECK_OUT)/utilization.log
+
+fill-check:
+	mkdir -p $(CHECK_OUT)
+	( time FINAL_DB=$(FINAL_DB) $(OPENROAD) scripts/check_fill.tcl ) 2>&1 | tee $(CHECK_OUT)/fill.log
 
 # decap capacitance between VDD and VSS, per cell from the kit's cell
 # netlists in ngspice and in total from the placed counts

@@ -150,6 +150,14 @@ needs = ["$layout/6_final.odb"]
 release = true
 
 [[fault]]
+name = "empty_row_sites"
+build = "FAULT_DB=$layout/6_final.odb openroad -exit -no_init -threads 1 tests/faults/remove_decap.tcl"
+command = "make fill-check FINAL_DB=$layout/6_final.odb CHECK_OUT=build/fault_checks THREADS=1"
+says = "row sites (127.0 um2) hold no cell"
+needs = ["$layout/6_final.odb"]
+release = true
+
+[[fault]]
 name = "fill_without_decap"
 build = "python3 tests/faults/plain_fill_def.py $layout/6_final.def"
 command = "make decap-capacitance FINAL_DEF=$layout/6_final.def CHECK_OUT=build/fault_checks"

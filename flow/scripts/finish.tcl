@@ -6,9 +6,15 @@ set block [ord::get_db_block]
 set design [$block getName]
 
 # decap and fill
-# Each free gap takes the widest cells that fit, so every gap of four sites
-# or more holds decap cells (sg13g2_decap_8 is seven sites wide) and only
-# gaps and remainders of one to three sites take plain fill.
+# The placement blockages would keep the filler out of the rows under them
+# too (the centre strip and the north-west pocket), so they are taken off
+# here. They only bar logic from those rows, and no logic is placed after
+# this stage. Each free gap takes the widest cells that fit, so every gap
+# of four sites or more holds decap cells (sg13g2_decap_8 is seven sites
+# wide) and only gaps and remainders of one to three sites take plain fill.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
@@ -39,8 +45,13 @@ foreach name [lsort [dict keys $spacer_count]] {
 }
 puts $report [format "decap share of the free row area: %.1f%% (%.1f of %.1f um2)" \
   [expr {100 * $decap_area / $free_area}] $decap_area $free_area]
+source flow/scripts/empty_sites.tcl
+set empty_sites [report_empty_sites $block $report]
 close $report
 puts [exec cat $build/reports/6_fill.rpt]
+if {$empty_sites != 0} {
+  error "finish: row sites left empty, see $build/reports/6_fill.rpt"
+}
 
 # final database and views
 write_db $build/6_final.odb
