@@ -94,8 +94,12 @@ decap-capacitance:
 
 ir-shift:
 	mkdir -p $(CHECK_OUT)
-	( time FINAL_DB=$(FINAL_DB) IR_CONFIG=$(IR_CONFIG) CHECK_OUT=$(CHECK_OUT) $(OPENROAD) scripts/check_ir_shift.tcl ) 2>&1 \
-	  | tee $(CHECK_OUT)/ir_shift.log
+	( status=0; \
+	  for spacers in kept removed; do \
+	    time FINAL_DB=$(FINAL_DB) IR_CONFIG=$(IR_CONFIG) CHECK_OUT=$(CHECK_OUT) IR_SPACERS=$$spacers \
+	      $(OPENROAD) scripts/check_ir_shift.tcl || status=1; \
+	  done; \
+	  exit $$status ) 2>&1 | tee $(CHECK_OUT)/ir_shift.log
 
 # estimated against extracted timing on the 50 worst setup paths, with the
 # layer values of commit RC_BASE and those of flow/scripts/rc.tcl

@@ -102,18 +102,37 @@ puts [format "ir shift: total power %.2f mW at the slow corner (internal %.2f, s
   [expr {$total * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}]]
 
 # grid resistance
-# The flow's setRC.tcl has written its own layer and cut resistances into
-# the database (ten times the kit's on Metal1, a tenth on the vias), so
-# the technology LEF's values are put back for the grid.
+# The solver takes the slow corner's values from set_layer_rc where the
+# corner has them, and the flow's are fitted to signal wires (Metal1 ten
+# times the kit's sheet resistance, vias 14.4 ohm a cut against 20), so
+# the technology LEF's values are set both there and in the database. The
+# solver multiplies a layer's resistance per micron by its minimum width,
+# so a sheet value is given over that width.
 set tech [ord::get_db_tech]
 set lef [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef]
 set text [read $lef]
 close $lef
+set kit_layers 0
 foreach {-> name body} [regexp -all -inline {LAYER (\w+?)\n(.*?)\nEND \1\n} $text] {
-  if {[regexp -line {^\s*RESISTANCE\s+RPERSQ\s+([\d.]+)} $body -> ohms]
-      || [regexp -line {^\s*RESISTANCE\s+([\d.]+)} $body -> ohms]} {
-    [$tech findLayer $name] setResistance $ohms
+  set layer [$tech findLayer $name]
+  if {[regexp -line {^\s*RESISTANCE\s+RPERSQ\s+([\d.]+)} $body -> ohms]} {
+    $layer setResistance $ohms
+    if {[$layer getRoutingLevel] > 0} {
+      set_layer_rc -corner slow -layer $name -resistance [expr {$ohms / ([$layer getWidth] / $dbu) * 1e-3}]
+      incr kit_layers
+    }
+  } elseif {[regexp -line {^\s*RESISTANCE\s+([\d.]+)} $body -> ohms]} {
+    $layer setResistance $ohms
+    set lower [$layer getLowerLayer]
+    if {$lower ne "NULL" && [$lower getRoutingLevel] > 0} {
+      set_layer_rc -corner slow -via $name -resistance [expr {$ohms * 1e-3}]
+      incr kit_layers
+    }
   }
+}
+if {$kit_layers != 13} {
+  puts "ir shift: FAIL, kit resistances found for $kit_layers of the 13 grid layers and cuts"
+  exit 1
 }
 
 # supply taps
@@ -132,7 +151,6 @@ foreach inst [$block getInsts] {
 }
 set failures 0
 foreach {net level} [list VDD $supply VSS 0.0] {
-  set_pdnsim_net_voltage -net $net -voltage $level -corner slow
   regexp -line "^sources\\.$net = \\\[(.*)\\\]\$" $text -> points
   set source_file $out/ir_shift_$net.src
   set sources [open $source_file w]
@@ -152,10 +170,40 @@ foreach {net level} [list VDD $supply VSS 0.0] {
     puts [format "ir shift: %s tap at (%.2f, %.2f) on %s, %.1f um wide" $net $x $y $layer $width]
   }
   close $sources
+}
 
-  set voltage_file $out/ir_shift_$net.csv
+# spacer cells
+# The grid is solved once as built and, in a session of its own, with the
+# spacer cells taken out of the block in memory (the solver keeps the
+# instances of its first analysis, so they can't be taken out after it).
+# It merges a decap cell's Metal1 fingers with the rail and cuts the
+# polygon into slices, and where the fingers of two rows overlap by a few
+# nanometres a slice of up to 390 ohm lies in series with the rail (run
+# i01). The spacer cells draw only leakage (0.03 mW), so the analysis
+# without them stands for the silicon. Both must meet the limit. The
+# database is never written.
+set spacer_mode [expr {[info exists ::env(IR_SPACERS)] ? $::env(IR_SPACERS) : ""}]
+if {$spacer_mode eq "kept"} {
+  set analysis "as built"
+  set suffix ""
+} elseif {$spacer_mode eq "removed"} {
+  set analysis "without spacer cells"
+  set suffix _without_spacers
+  foreach name [dict keys $spacers] {
+    odb::dbInst_destroy [$block findInst $name]
+  }
+  puts "ir shift: [dict size $spacers] spacer cells taken out"
+} else {
+  puts "ir shift: FAIL, IR_SPACERS must be kept or removed, not '$spacer_mode'"
+  exit 1
+}
+
+# analyses
+foreach {net level} [list VDD $supply VSS 0.0] {
+  set_pdnsim_net_voltage -net $net -voltage $level -corner slow
+  set voltage_file $out/ir_shift_$net$suffix.csv
   file delete $voltage_file
-  analyze_power_grid -net $net -corner slow -vsrc $source_file -voltage_file $voltage_file
+  analyze_power_grid -net $net -corner slow -vsrc $out/ir_shift_$net.src -voltage_file $voltage_file
 
   # worst pin of a cell that draws current
   set drop -1.0
@@ -179,8 +227,8 @@ foreach {net level} [list VDD $supply VSS 0.0] {
   }
   set share [expr {100 * $drop / $supply}]
   set verdict [expr {$share <= $limit_pct ? "PASS" : "FAIL"}]
-  puts [format "ir shift: %s %s worst drop %.2f mV, %.2f%% of %.2f V, limit %.0f%% (%s at %.1f, %.1f)" \
-    $verdict $net [expr {$drop * 1e3}] $share $supply $limit_pct {*}$worst]
+  puts [format "ir shift: %s %s %s worst drop %.2f mV, %.2f%% of %.2f V, limit %.0f%% (%s at %.1f, %.1f)" \
+    $verdict $net $analysis [expr {$drop * 1e3}] $share $supply $limit_pct {*}$worst]
   if {$verdict eq "FAIL"} {
     incr failures
   }
