@@ -323,3 +323,23 @@ A record of each run is in the file named in the first column.
      - 0
      - 0
      - 717,653
+   * - ``i01_scan_shift_ir`` (i01a to i01i)
+     - 8110155
+     - the scan-shift IR check on r21's and r22's final databases and
+       scratch copies of them (decap cells removed, added, left out)
+     - r21's and r22's
+     - 0
+     - r21's
+     - 0
+     - not run
+     - 717,653
+   * - ``d03_fill_all_sites`` (d03)
+     - db03db3, b2bece4
+     - finish stage filling every row site on r22's ``6_eco2.odb``, the
+       command's drc, lvs and layout checks, the new IR check
+     - r22's (same routed wires)
+     - 0
+     - r22's
+     - 0
+     - 0
+     - 717,653

@@ -146,7 +146,9 @@ other pockets moved by up to 1.6 mV either way. The decap cells add no
 metal to the grid and 0.03 mW of leakage, so the change is taken to come
 from how the analysis attaches each cell's current to its grid nodes,
 which depend on every placed instance. This was not analysed further, and
-the drop stays under a quarter of the 2% limit.
+the drop stays under a quarter of the 2% limit. Run i01 (runs/i01_scan_shift_ir.rst)
+later traced the rise to the grid analysis, which cuts the decap cells'
+Metal1 merged with the rail into slices of up to 390 ohm.
 
 Project checks
 --------------
