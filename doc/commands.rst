@@ -93,9 +93,13 @@ the folder given as ``BUILD=``.
        (``FINAL_DB``)
    * - ``make utilization``
      - utilization and aspect ratio of the routed block
+   * - ``make fill-check``
+     - row sites of the final database that hold no cell, by column and
+       placement blockage; fails on any (``FINAL_DB``)
    * - ``make ir-shift``
      - static IR drop at scan-shift activity, fed at the five taps per
-       rail, against 2%
+       rail, with the kit's resistances, as built and without spacer
+       cells, each against 2%
    * - ``make decap-capacitance``
      - the decap cells' capacitance between VDD and VSS from the kit's cell
        netlists in ngspice (typical corner, 1.2 V), times the placed counts

@@ -20,10 +20,11 @@ and the chain and TAP descriptions serve both, and each grade has its own
 constraints, timing models and timing reports, named after its sign-off
 configuration. The 117.5 MHz grade keeps release 1.1's names
 (``keitele_tlc_*``), and the 125 MHz grade's files are
-``keitele_tlc_125_*``. Every built file below comes from run r22 at
-commit dd542ac, the sign-off run of release 2.1 (``make signoff
-THREADS=8`` from a clean checkout, see Keitele-TLC releases, Release 2.1).
-Release 2.1 is release 2.0's layout with decap cells in the free rows.
+``keitele_tlc_125_*``. Every built file below comes from run r24 at
+commit b2bece4, the sign-off run of release 2.2 (``make signoff
+THREADS=8`` from a clean checkout, see Keitele-TLC releases, Release 2.2).
+Release 2.2 is release 2.0's layout with decap cells in every row site
+free of logic.
 
 .. list-table::
    :header-rows: 1
@@ -304,14 +305,16 @@ supply budget must allow for both.
 Decoupling
 ~~~~~~~~~~
 
-From release 2.1 the free row area holds the kit's decap cells, placed at
-the fill stage after routing, so they carry no signal wire. Each free gap
-of four sites or more takes them, and only gaps and remainders of one to
-three sites keep plain fill cells. The capacitance of each cell is taken
-from the kit's cell netlist in ngspice at the typical corner and 1.2 V
-(``make decap-capacitance``).
+The row sites free of logic hold the kit's decap cells, placed at the fill
+stage after routing, so they carry no signal wire. Each gap of four sites
+or more takes them, and only gaps and remainders of one to three sites
+keep plain fill cells. From release 2.2 this includes the rows under the
+floorplan's placement blockages (the north-west pocket and the centre
+strip of the west and east columns), which earlier releases left empty.
+The capacitance of each cell is taken from the kit's cell netlist in
+ngspice at the typical corner and 1.2 V (``make decap-capacitance``).
 
-.. list-table:: Decap cells of release 2.1 (run r22)
+.. list-table:: Decap cells of release 2.2 (run r24)
    :header-rows: 1
 
    * - supply pair
@@ -322,24 +325,25 @@ from the kit's cell netlist in ngspice at the typical corner and 1.2 V
    * - VDD to VSS
      - ``sg13g2_decap_8``
      - 35.47 fF
-     - 143,047
-     - 5,074.6 pF
+     - 151,990
+     - 5,391.8 pF
    * - VDD to VSS
      - ``sg13g2_decap_4``
      - 17.92 fF
-     - 13,643
-     - 244.5 pF
+     - 13,708
+     - 245.7 pF
    * - VDD to VSS
      - total
      -
-     - 156,690
-     - 5.319 nF
+     - 165,698
+     - 5.637 nF
 
-The block has one supply pair. The decap cells take 95.8% of the free row
-area (1,915,827 of 1,999,017 um2), and plain fill the other 83,190 um2. Their
-leakage is part of the sign-off power. No dynamic IR analysis is run,
-because the specification's IR limit is static. The capacitance above is
-given for the chip's own analysis of supply noise.
+The block has one supply pair. Of the 2,113,308 um2 of row sites free of
+logic, the decap cells take 2,029,882 um2 (96.1%), and plain fill the other
+83,426 um2 (3.9%, 30,792 cells). Release 2.1 had 5.319 nF on 90.7% of the same sites, with 5.4%
+left empty. The decap leakage is part of the sign-off power. No dynamic IR
+analysis is run, because the specification's IR limit is static. The
+capacitance above is given for the chip's own analysis of supply noise.
 
 Clocks
 ------
@@ -755,6 +759,24 @@ Status register
 ``tap.json`` gives the same map. In run r08 the gate-level MBIST test with
 a stuck bit planted in ``u_lane1.u_coef3`` read status ``0401``, which is
 done and bit 10.
+
+Changes from release 2.1
+------------------------
+
+Release 2.2 fills the row sites that release 2.1 left empty under the
+floorplan's placement blockages (Decoupling). It is a drop-in for release
+2.1. The fill stage reads the same routed database byte for byte, so every
+logic cell, port, signal wire and timing figure is release 2.1's.
+
+* The GDS, the DEF and the netlists hold 165,698 decap cells and 30,792
+  plain fill cells, against 156,690 and 30,727 in release 2.1. The final
+  DEF carries no placement blockage.
+* The abstract, the SDC files, the timing reports and the chain and TAP
+  descriptions of each grade equal release 2.1's byte for byte. The
+  parasitics differ only in the date and in the name map, which lists the
+  new cells. The Liberty models differ only in the block's ``area``
+  attribute (4,754,843 against 4,642,275 um2), which counts the new cells.
+* The sign-off power grows by the new cells' leakage (0.002 mW at the slow corner, 79.31 mW at 117.5 MHz and 84.34 mW at 125 MHz).
 
 Changes from release 2.0
 ------------------------

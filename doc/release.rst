@@ -1,8 +1,122 @@
 Keitele-TLC releases
 ====================
 
-Each release is named by the commit whose clean build it is. Release 2.1
+Each release is named by the commit whose clean build it is. Release 2.2
 is the current one.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's layout with every row site filled. The rows
+of the north-west pocket above lane 0's power macro and of the 20 um
+centre strip in the west and east columns carry placement blockages from
+the floorplan, and in every earlier release the filler respected them as
+the placer does, so 114,291 um2 of row sites held no cell (62,991 sites,
+98,299 um2 in the pocket and 15,992 um2 in the strip). The finish stage
+now deletes the placement blockages before the fill, since no logic is
+placed after it, and stops when a row site is left empty. The same count
+runs as the project check ``make fill-check``. Nothing before fill
+changes: the database that enters the finish stage is release 2.0's and
+2.1's byte for byte (``6_eco2.odb``, SHA-1 671b1bcd43a979050547c744568c4a82acac222d), so every logic
+cell, signal wire and timing figure is release 2.1's. The trial d03
+(runs/d03_fill_all_sites.rst) ran the new stage on release 2.1's database
+before the clean run.
+
+The decap cells take the new sites wherever four sites or more are free,
+and plain fill stays only in gaps and remainders of one to three sites,
+for which the kit has no decap cell. No rule of the command's DRC is
+broken by the cells in the centre strip, whose straps lie on Metal4,
+Metal5 and TopMetal1, above the cells' Metal1.
+
+The scan-shift IR check changed as well (run i01,
+runs/i01_scan_shift_ir.rst). Release 2.1's rise from 2.83 to 5.13 mV on
+VDD came from the grid analysis, not from the layout. The solver merges a
+decap cell's Metal1 fingers with the rail and cuts the polygon into
+slices, and where the fingers of two rows overlap by a few nanometres, a
+slice of up to 390 ohm lies in series with the rail. Removing the decap
+cells from release 2.1's database gave release 2.0's figures, and adding
+them to release 2.0's gave release 2.1's to the digit. The same runs
+showed that the check's resistances never reached the solver, which took
+the flow's signal-wire values (Metal1 at ten times the kit's sheet
+resistance). The check now sets the kit's resistances where the solver
+reads them and solves the grid twice, as built and without spacer cells,
+both against the unchanged 2% limit. The figure without spacer cells
+stands for the silicon, because the decap fingers only add metal beside a
+rail that stays whole and the cells draw only leakage.
+
+``make signoff THREADS=8`` on a clean clone of commit b2bece4 into an
+empty build folder, in one piece (run r24, 12,474 s, 3 h 28 min), gave SIGNOFF PASS at
+both grades, ``keitele_tlc: 30 passed`` and ``keitele_tlc_125:
+30 passed``, and every project check passed, ``fill-check``
+included. The release runs on r24's build folder gave SIGNOFF PASS for
+both, ``keitele_tlc: 31 passed`` and ``keitele_tlc_125: 31
+passed``, with the ten planted faults caught. The run record is
+runs/r24_release_2_2.rst. Release 2.2 is rebuilt from a clean checkout of
+commit b2bece4 with the commands of release 2.0 (Release 2.0,
+Rebuilding). Later commits change only ``doc/``, ``runs/``, the README and
+its picture. Release 2.1 stays rebuildable from commit dd542ac and
+release 2.0 from commit 80e826e.
+
+.. list-table:: Release 2.2 against release 2.1
+   :header-rows: 1
+
+   * - figure
+     - release 2.1 (r22)
+     - release 2.2 (r24)
+   * - row sites free of logic, 2,113,308 um2
+     - 90.7% decap, 3.9% plain fill, 5.4% empty
+     - 96.1% decap, 3.9% plain fill, none empty
+   * - decap cells
+     - 156,690 (143,047 ``sg13g2_decap_8``, 13,643 ``sg13g2_decap_4``)
+     - 165,698 (151,990 ``sg13g2_decap_8``, 13,708 ``sg13g2_decap_4``)
+   * - decap capacitance, VDD to VSS
+     - 5.319 nF
+     - 5.637 nF
+   * - worst setup at slow, 8.51 ns and 8.0 ns
+     - +0.674 ns, +0.304 ns
+     - the same
+   * - worst hold at fast, typ, slow
+     - +0.055, +0.105, +0.178 ns
+     - the same
+   * - power in the workload window, 8.51 ns and 8.0 ns
+     - 79.31 mW, 84.34 mW
+     - 79.31 mW, 84.34 mW (0.031 mW of decap leakage)
+   * - IR drop in the workload window, 8.51 ns and 8.0 ns
+     - 0.67%, 0.72%
+     - 0.66%, 0.70%
+   * - IR drop at scan shift, VDD and VSS, as built
+     - 0.47%, 0.26% (check of release 2.1)
+     - 0.25% (2.74 mV), 0.24% (2.59 mV)
+   * - IR drop at scan shift, VDD and VSS, without spacer cells
+     - 0.25%, 0.25% (check of release 2.2 on r22's database)
+     - 0.25% (2.74 mV), 0.25% (2.65 mV)
+   * - utilization, hold share
+     - 53.11%, 1.15%
+     - 53.11%, 1.15%
+   * - LVS, instances compared
+     - 238,031
+     - 247,104
+   * - DRC, LVS, routing, antenna
+     - 3, 11, 6 and 1 items passed, 0 DRC markers
+     - the same, 0 DRC markers
+
+Known limitations of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The final database carries no placement blockage. An ECO that places
+  logic on it must create the floorplan's blockages again
+  (``flow/scripts/floorplan.tcl``, keep-outs) after removing the fill.
+* The scan-shift IR figures rest on the solver's network as seen in its
+  SPICE netlists. The OpenROAD source is not on this machine, so the
+  slicing of merged Metal1 was read from the netlists and not from the
+  code. Slices between the fingers of logic cells remain in both
+  analyses (9 resistors over 300 ohm on release 2.1's VDD net without
+  decap cells).
+* No dynamic IR analysis is run, because the specification's IR limit is
+  static, so the benefit of the decap capacitance is not quantified here.
+* The kit's density rules are left out of DRC, as in every release. The
+  decap capacitance is simulated at the typical corner and 1.2 V only.
+* Release 2.1's and 2.0's other limitations hold unchanged.
 
 Release 2.1
 -----------
@@ -87,9 +201,9 @@ Known limitations of release 2.1
 
 * The scan-shift IR drop on VDD rose from 0.26% to 0.47% with the same
   power and the same average drop. The rise sits in one pocket of the rail
-  at (450 to 465, 321) um. The decap cells add no metal and 0.03 mW of
-  leakage, so the change is taken to come from how the analysis attaches
-  cell currents to its grid nodes. This was not analysed further.
+  at (450 to 465, 321) um. Run i01 traced it to the grid analysis, which
+  cuts the decap cells' Metal1 merged with the rail into slices of up to
+  390 ohm, and the check changed in release 2.2 (Release 2.2).
 * No dynamic IR analysis is run, because the specification's IR limit is
   static, so the benefit of the decap capacitance is not quantified here.
 * The kit's density rules are left out of DRC, as in every release.

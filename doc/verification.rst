@@ -218,8 +218,9 @@ Project checks
 
 The project's own checks cover what ``signoff`` does not measure. Every
 check was seen to fail once on a doctored input (Project checks seen
-failing, Release 2.0: two speed grades, and Release 2.1: decap cells), and
-nine of them fail on the planted faults of every release run
+failing, Release 2.0: two speed grades, Release 2.1: decap cells, and
+Release 2.2: every row site filled), and ten of them fail on the planted
+faults of every release run
 (``[[fault]]`` in ``signoff/keitele_tlc.shared.toml``).
 
 .. list-table::
@@ -227,7 +228,7 @@ nine of them fail on the planted faults of every release run
 
    * - check
      - script
-     - release 2.1, r22
+     - release 2.2, r24
    * - floorplan: utilization of the outline and of the placed design,
        aspect, keep-outs, pin sides, macro rows and orientation, routing
        layers
@@ -267,17 +268,22 @@ nine of them fail on the planted faults of every release run
    * - utilization and aspect ratio, 52.5% to 53.5%
      - ``scripts/check_utilization.tcl``
      - pass, 53.11%, 1.602:1
-   * - IR drop at scan-shift activity
+   * - every row site holds a cell (logic, decap or fill), empty sites by
+       column and placement blockage
+     - ``scripts/check_fill.tcl``
+     - pass, every one of 1,560,274 row sites holds a cell (release 2.1: 62,991 empty, 114,291 um2)
+   * - IR drop at scan-shift activity, with the kit's resistances, as
+       built and without spacer cells
      - ``scripts/check_ir_shift.tcl``
-     - pass, 0.47% on VDD, 0.26% on VSS (release 2.0: 0.26%, 0.25%)
+     - pass, as built 0.25% on VDD (2.74 mV) and 0.24% on VSS (2.59 mV), without spacer cells 0.25% (2.74 mV) and 0.25% (2.65 mV)
    * - hand-off set read back
      - ``scripts/check_views.py``
      - pass, both grades
    * - decap capacitance between VDD and VSS, from the kit's cell netlists
        in ngspice and the placed counts in the final DEF
      - ``scripts/decap_capacitance.py``
-     - pass, 5.319 nF in 156,690 cells (17.92 fF per ``sg13g2_decap_4``,
-       35.47 fF per ``sg13g2_decap_8``)
+     - pass, 5.637 nF in 165,698 cells (17.92 fF per ``sg13g2_decap_4``,
+       35.47 fF per ``sg13g2_decap_8``; release 2.1: 5.319 nF)
 
 Planted faults
 --------------
@@ -675,3 +681,82 @@ the eight of release 2.0 with the same texts as in r21.
 
 ``.ci/run`` on a clean clone of commit db7645e with an empty HOME passed
 its 12 targets in 876 s.
+
+Release 2.2: every row site filled
+----------------------------------
+
+Release 2.2 changes only the fill stage and one project check, so the
+bench, coverage and mutants repeat release 2.1's, and every gate-level and
+scan check passed on r24's final netlist at both periods.
+
+``make fill-check`` (``scripts/check_fill.tcl``) is new. It reads a final
+database, subtracts every placed cell from every row, and prints the empty
+sites by column (west of the coefficient macros, between them, east of
+them) and by the placement blockage that they touch. It fails when any
+site is empty or the block has no rows. The finish stage runs the same
+code (``flow/scripts/empty_sites.tcl``) into ``reports/6_fill.rpt`` and
+stops on an empty site. The check and the stage were seen to fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - printed
+   * - release 2.1's final database (run r22)
+     - ``fill: FAIL, 62991 of 1560274 row sites (114290.9 um2) hold no
+       cell``, after one line for each of the three regions
+   * - the finish stage on release 2.1's pre-fill database with the
+       blockages kept by a wrapper
+     - ``finish: row sites left empty, see build/d03f/reports/6_fill.rpt``
+   * - the planted fault ``empty_row_sites``, ten decap cells taken out of
+       the final database (``tests/faults/remove_decap.tcl``)
+     - ``fill: FAIL, 70 of 1560274 row sites (127.0 um2) hold no cell``
+
+``make ir-shift`` changed. Run i01 (runs/i01_scan_shift_ir.rst) showed
+that the solver took the slow corner's signal-wire resistances from
+``set_layer_rc`` and not the kit's values that the check wrote into the
+database, and that it cuts decap cells' Metal1 merged with the rail into
+slices of up to 390 ohm in series with the rail. The check now sets the
+kit's sheet and cut resistances with ``set_layer_rc -corner slow`` on the
+13 grid layers and cuts, and solves the grid as built and, in a session of
+its own, with the spacer cells taken out of the block in memory. Both
+analyses must meet the 2% limit, and the one without spacer cells stands
+for the silicon. It was seen to fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - printed
+   * - a technology LEF without the resistance of Via2
+     - ``ir shift: FAIL, kit resistances found for 12 of the 13 grid layers
+       and cuts``
+   * - no analysis named (``IR_SPACERS`` unset)
+     - ``ir shift: FAIL, IR_SPACERS must be kept or removed, not ''``
+
+.. list-table:: Scan-shift IR drop by check and database, mV
+   :header-rows: 1
+
+   * - database
+     - check of release 2.1
+     - check of release 2.2, as built
+     - check of release 2.2, without spacer cells
+   * - release 2.0 (r21)
+     - VDD 2.83, VSS 2.71
+     - VDD 2.74, VSS 2.65
+     - VDD 2.74, VSS 2.65
+   * - release 2.1 (r22)
+     - VDD 5.13, VSS 2.80
+     - VDD 2.82, VSS 2.59
+     - VDD 2.74, VSS 2.65
+   * - release 2.2 (r24)
+     - VDD 5.10, VSS 2.80 on trial d03, whose final database is r24's
+     - VDD 2.74, VSS 2.59
+     - VDD 2.74, VSS 2.65
+
+In r24's release runs at both grades all ten planted faults were caught,
+the nine of release 2.1 with the same texts as in r22, and
+``empty_row_sites`` with ``row sites (127.0 um2) hold no cell``.
+
+``.ci/run`` on a clean clone of commit 13e18c7 with an empty HOME passed
+its 12 targets in 1,004 s, run at nice 19 beside r24.

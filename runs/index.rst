@@ -343,3 +343,14 @@ A record of each run is in the file named in the first column.
      - 0
      - 0
      - 717,653
+   * - ``r24_release_2_2`` (r24, release 2.2; r23 stopped)
+     - b2bece4
+     - clean ``make signoff``: every row site filled, GDS, hand-off views,
+       both grades' sign-off, project checks with the new fill check and
+       IR check; then both release runs
+     - +0.304 at 8.0 ns, +0.674 at 8.51 ns
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 717,653
