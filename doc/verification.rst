@@ -759,4 +759,5 @@ the nine of release 2.1 with the same texts as in r22, and
 ``empty_row_sites`` with ``row sites (127.0 um2) hold no cell``.
 
 ``.ci/run`` on a clean clone of commit 13e18c7 with an empty HOME passed
-its 12 targets in 1,004 s, run at nice 19 beside r24.
+its 12 targets in 1,004 s, run at nice 19 beside r24. On a clean clone of commit c13b4f2, run alone with an empty
+HOME, it passed its 12 targets in 989 s.
