@@ -41,15 +41,17 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # mode
-# scan_en is held low outside shift. The TAP's mode register and the
-# clk_core synchronizer stages that carry it are not scanned and hold the
-# selected mode as static levels, except in jtag, where they are left free
-# so that mode changes and the BIST handshake are timed.
-set shift_level [expr {$mode eq "shift"}]
+# scan_en is held low outside shift. In shift it is left free, so that its
+# paths into the scan multiplexers and the clock gates' test enables are
+# timed for setup and hold against its budget below. The TAP's mode
+# register and the clk_core synchronizer stages that carry it are not
+# scanned and hold the selected mode as static levels, except in jtag,
+# where they are left free so that mode changes and the BIST handshake are
+# timed.
 set test_level [expr {$mode in {shift capture}}]
 set bist_level [expr {$mode eq "bist"}]
-if {$mode ne "flow"} {
-  set_case_analysis $shift_level [get_ports scan_en]
+if {$mode ni {shift flow}} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 if {$mode ni {jtag flow}} {
   set_case_analysis $test_level [get_pins {u_tap.mode_scan$*/Q u_sync_scan.q$*/Q}]

@@ -31,6 +31,7 @@ module keitele_tlc #(
   logic               bist_core;
   logic               mode_scan;
   logic               mode_bist;
+  logic               core_reset_test;
   logic               handshake_rst_n_in;
   logic               handshake_rst_n;
 
@@ -85,10 +86,16 @@ module keitele_tlc #(
   logic               alignment_error_tap;
 
   // resets
+  // The core reset's test mode starts with the synchronized scan mode and
+  // ends with the TAP's mode register, so that leaving scan mode, by an
+  // instruction, Test-Logic-Reset or trst_n, asserts the core reset at
+  // once and the input takes no beat until it has released.
+  assign core_reset_test = scan_core & mode_scan;
+
   tlc_reset_sync u_reset_core (
     .clk       (clk_core),
     .rst_n_in  (rst_core_n),
-    .test_mode (scan_core),
+    .test_mode (core_reset_test),
     .rst_n_out (rst_n)
   );
 

@@ -155,12 +155,12 @@ module tlc_tap (
     end
   end
 
-  // tdo launches on the falling edge of tck
-  // trst_n holds tdo low through the output gate instead of a reset on this
-  // flop. with that reset, verilator 5.046 skipped the trst_n reset of the
-  // rising-edge flops of this module in some cycles of the testbench.
-  always_ff @(negedge tck) begin
-    if (state_q == SHIFT_IR) begin
+  // tdo launches on the falling edge of tck. trst_n clears the flop, and
+  // the output gate holds tdo low while trst_n is low.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo_q <= 1'b0;
+    end else if (state_q == SHIFT_IR) begin
       tdo_q <= instruction_shift_q[0];
     end else if (state_q == SHIFT_DR) begin
       tdo_q <= data_shift_q[0];

@@ -29,7 +29,8 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # shift activity
-# scan_en and the mode bits are held by the shift constraints. Every scan
+# The mode bits are held by the shift constraints, and scan_en, which they
+# leave free for timing, is held high here as in a shift. Every scan
 # cell, lockup latches included, changes in half of the 20 ns shift
 # cycles, and the logic behind the chains follows as with random data.
 # The functional inputs are held by the tester. The macro enables must be
@@ -57,6 +58,7 @@ if {!$scan_flops} {
   puts "ir shift: FAIL, no scan flops in $final_db"
   exit 1
 }
+set_case_analysis 1 [get_ports scan_en]
 set_power_activity -input -activity 0.0 -duty 0.5
 set_power_activity -input_ports [get_ports scan_in*] -activity 0.5 -duty 0.5 -clock clk_core
 set_power_activity -pins $scan_outputs -activity 0.5 -duty 0.5 -clock clk_core

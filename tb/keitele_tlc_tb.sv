@@ -134,6 +134,8 @@ module keitele_tlc_tb;
   realtime tck_fall_time = -1.0;
   realtime trst_fall_time = -1.0;
   logic [13:0] expected_fails = 0;
+  bit tck_hold = 0;
+  int scan_exit_edges = 0;
 
   // macro fault, read from the same plusargs as the macro models
   string fault_path = "";
@@ -216,7 +218,11 @@ module keitele_tlc_tb;
       forever #(period_ns / 2.0) clk_core = ~clk_core;
       begin
         #(tck_ns * random_unit());
-        forever #(tck_ns / 2.0) tck = ~tck;
+        forever begin
+          #(tck_ns / 2.0);
+          if (!tck_hold || tck)
+            tck = ~tck;
+        end
       end
     join_none
   end
@@ -412,8 +418,11 @@ module keitele_tlc_tb;
         ir_shift = 4'b0101;
       else if (tap_state == SHIFT_IR)
         ir_shift = {tdi, ir_shift[3:1]};
-      if (next == UPDATE_IR)
+      if (next == UPDATE_IR) begin
+        if (bench_mode == MODE_SCAN && mode_of(ir_shift) != MODE_SCAN)
+          check_scan_exit_ready();
         load_instruction(ir_shift);
+      end
       else if (next == TEST_LOGIC_RESET && tap_state != TEST_LOGIC_RESET)
         load_instruction(IR_IDCODE);
       tap_state <= next;
@@ -429,6 +438,26 @@ module keitele_tlc_tb;
 
   always @(negedge tck)
     tck_fall_time = $realtime;
+
+  // Leaving scan mode by instruction resets the clk_core domain at the Update-IR, which acts at the tck
+  // edge that leaves Update-IR, so the input takes no beat at the first two clk_core edges after it.
+  task automatic check_scan_exit_ready();
+    fork
+      begin
+        @(posedge tck);
+        scan_exit_edges = 2;
+      end
+    join_none
+  endtask
+
+  always @(posedge clk_core) begin
+    if (scan_exit_edges > 0) begin
+      if (spec_in_ready !== 1'b0)
+        fail($sformatf("spec_in_ready high at clk_core edge %0d after the Update-IR that leaves scan mode",
+                       3 - scan_exit_edges));
+      scan_exit_edges--;
+    end
+  end
 
   always @(tdo) begin
     if (tap_armed && trst_n && $realtime != tck_fall_time && $realtime != trst_fall_time)
@@ -1353,6 +1382,26 @@ module keitele_tlc_tb;
     #(2.0 * tck_ns);
     trst_n = 1;
     check_idcode("after trst_n in Shift-DR");
+
+    // the same with tck held low from Shift-DR until after the release, as on a board that leaves tck
+    // idle: the TAP is in Test-Logic-Reset, so tdo stays low
+    tap_to_idle();
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(0, 0, unused);
+    @(negedge tck);
+    #(0.25 * tck_ns);
+    tck_hold = 1;
+    if (tdo !== IDCODE[0])
+      fail("tdo is not IDCODE bit 0 in the first cycle of Shift-DR");
+    trst_assert();
+    #(2.0 * tck_ns);
+    trst_n = 1;
+    #(2.0 * tck_ns);
+    if (tdo !== 1'b0)
+      fail("tdo high after trst_n with tck held low");
+    tck_hold = 0;
+    check_idcode("after trst_n with tck held low");
 
     drain_sweep();
   endtask

@@ -411,11 +411,8 @@ write_db $build/5_1_tree.odb
 # timing repair
 # Both corners are loaded, so hold is mended at the fast corner and setup
 # at the slow one. The first setup margin covers the loss seen between the
-# tree and global routing. scan_en changes only in shift mode, whose period
-# is 20 ns, but the flow's constraints time it at the functional period, so
-# its paths are left out of setup repair.
+# tree and global routing.
 source flow/scripts/repair.tcl
-set_false_path -setup -from [get_ports scan_en]
 
 # Repair holds slews under 1 ns. The Liberty limits reach 2.5 ns at the
 # slow corner, where a small gate on a long wire lost up to 2 ns once

@@ -7,7 +7,6 @@ source flow/scripts/repair.tcl
 set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 set reports $build/reports
-set_false_path -setup -from [get_ports scan_en]
 
 # Repair holds slews under 1 ns. The Liberty limits reach 2.5 ns at the
 # slow corner, where a small gate on a long wire lost up to 2 ns once

@@ -7,7 +7,6 @@ source flow/scripts/eco_route.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $build/reports
-set_false_path -setup -from [get_ports scan_en]
 set_max_transition 1.0 [current_design]
 
 # The first ECO round repairs on estimates, which gave lane 1's power

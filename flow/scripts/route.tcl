@@ -44,11 +44,9 @@ if {$step eq "global"} {
   }
 
   # timing repair
-  # scan_en is left out of setup repair as at the clock tree. On the routed
-  # block, long nets in crowded channels came out up to 0.3 ns slower and
-  # SRAM input edges up to 50% slower than these estimates, hence the
-  # margins.
-  set_false_path -setup -from [get_ports scan_en]
+  # On the routed block, long nets in crowded channels came out up to
+  # 0.3 ns slower and SRAM input edges up to 50% slower than these
+  # estimates, hence the margins.
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min
