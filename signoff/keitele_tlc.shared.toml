@@ -37,6 +37,11 @@ to = ["u_sync_scan.stage1_q", "u_sync_bist.stage1_q"]
 reason = "TAP mode bits reach clk_core as static levels through two-flop synchronizers"
 
 [[crossing]]
+scheme = "other"
+from = ["u_tap.mode_scan"]
+reason = "leaving scan mode asserts the core reset at once: the TAP's mode bit ends u_reset_core's test mode, which clears its two stages and drops the bypass into the reset pins of the clk_core registers; the release comes from the second stage on clk_core, the bit only ever asserts the reset, and jtag mode bounds the path to 8.0 ns"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.start_request"]
 to = ["u_sync_request.stage1_q"]
