@@ -106,6 +106,14 @@ set_input_delay {*}$core_clock -max $scan_budget [get_ports {scan_en scan_in[*]}
 set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_clock -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
+# scan_en changes only in shift, where the tester drives tck in phase with
+# clk_core at 20 ns and shift mode times its paths into tck registers. The
+# flow's own mode has func's clocks, in which those paths would be a
+# crossing from clk_core bounded to 8.0 ns, so they are left out of setup
+# there; their hold is still repaired.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks tck]
+}
 
 # asynchronous resets
 # rst_core_n and trst_n assert asynchronously, and rst_core_n releases
