@@ -444,9 +444,15 @@ budgets are 40% and 65% of the period, rounded down to 3.4 and 5.5 ns at
 pins have half the period of their clock in every mode. ``tdo`` changes on
 the falling edge of ``tck``, as IEEE 1149.1 requires, so its budget counts
 from that edge, and a device that samples ``tdo`` on the next rising edge
-has half a period for the wiring. ``scan_en`` is held by case analysis in
-every mode, so no path from it is timed there. Its budget is used by the
-flow's own mode, which leaves every test control free.
+has half a period for the wiring. ``scan_en`` is held low by case
+analysis in func, capture, bist and jtag, so its grade budgets are not
+timed there. Shift mode leaves it free and times its paths into every
+scan multiplexer and clock-gate test enable for setup and hold against its
+10.0 ns, and the shift mode's timing models carry its arcs.
+The flow's own mode, which leaves every test control free, times it
+against the grade budget into the ``clk_core`` registers and clock gates.
+Its paths into the ``tck`` registers are left to shift mode there, since
+with func's clocks they would be a crossing.
 
 Outputs are loaded with 0.010 pF, and ``tdo`` and ``scan_out`` with
 0.020 pF. ``rst_core_n`` and ``trst_n`` are bounded to 8.0 ns into the
@@ -471,14 +477,15 @@ Resets
        domain, the MBIST controller and its fail flags, and the TAP's
        start request and copy of done
      - through a two-flop synchronizer on ``clk_core``, and through one on
-       ``tck`` for the start request and copy of done, with
-       ``spec_in_ready`` rising no earlier than the third ``clk_core`` edge
-       after the release
+       ``tck`` for the start request and copy of done. ``spec_in_ready``
+       rises at the third ``clk_core`` edge after the release, or when BIST
+       mode has been left if that is later.
    * - ``trst_n``
      - 2 ``tck`` periods
      - asynchronous, puts the TAP in Test-Logic-Reset with IDCODE selected,
        clears the mode register, the start request and the copy of done,
-       and takes ``tdo`` low at once
+       and takes ``tdo`` low at once, clearing its flop, so that ``tdo``
+       stays low until the next shift
      - with ``tms`` high the TAP stays in Test-Logic-Reset and the mode
        bits stay low
 
@@ -494,8 +501,11 @@ Modes
 
 The TAP's mode register selects the mode. Update-IR loads it at the rising
 edge of ``tck`` that leaves Update-IR, and the mode reaches ``clk_core``
-through two-flop synchronizers two ``clk_core`` edges later. Each mode has
-its own constraints, timing model and timing report.
+through two-flop synchronizers two ``clk_core`` edges later.
+Test-Logic-Reset clears the mode register at the ``tck`` edge after the
+TAP enters it, and ``trst_n`` clears it at once. Leaving BIST mode through
+Test-Logic-Reset reopens the input as after an Update-IR. Each mode has its
+own constraints, timing model and timing report.
 
 .. list-table::
    :header-rows: 1
@@ -568,26 +578,31 @@ TAP's state, instruction and mode registers and the ``clk_core``
 synchronizer stages that hold the mode are in no chain. The ``tdo`` flop is
 a scan cell, so ``tdo`` follows its chain while ``scan_en`` is high.
 
-Scan mode is left in one of three ways:
+Scan mode is left in one of three ways. Each clears the mode register,
+and from that moment the ``clk_core`` domain is in reset, which its
+synchronizer releases at the second ``clk_core`` edge after it.
+``spec_in_ready`` is low in the first three ``clk_core`` cycles after the
+mode register clears and rises at the third edge, so the input takes no
+beat before the reset has released. The TAP's start request and copy of
+done are cleared too, because after scan they hold the last pattern.
 
 * By instruction. Take ``scan_en`` low, return both clocks to their
-  functional rates, and load BYPASS or any instruction but SCAN. At
-  Update-IR the ``clk_core`` domain is reset through its synchronizer,
-  which releases it two ``clk_core`` edges later, and the TAP's start
-  request and copy of done are cleared, because after scan they hold the
-  last pattern.
-* By ``trst_n``, which ends scan mode at once. ``scan_en`` must fall by the
-  release of ``trst_n``, because the core reset that the exit causes lasts
-  only until the second ``clk_core`` edge after ``trst_n`` falls, and a
-  later shift edge would load the core from the chains.
-* Through Test-Logic-Reset (``tms`` high for five ``tck`` edges), which
-  clears the mode register as ``trst_n`` does. ``scan_en`` must be low
+  functional rates, and load BYPASS or any instruction but SCAN. The mode
+  register clears at the rising edge of ``tck`` that leaves Update-IR.
+* By ``trst_n``, which clears the mode register at once. ``scan_en`` must
+  be low by the second ``clk_core`` edge after ``trst_n`` falls, because
+  the core reset that the exit causes ends there, whatever the length of
+  ``trst_n``.
+* Through Test-Logic-Reset (``tms`` high for five ``tck`` edges). The
+  mode register clears at the ``tck`` edge after the TAP enters
+  Test-Logic-Reset, and the exit then acts as the instruction exit: core
+  reset, start request and copy of done cleared. ``scan_en`` must be low
   before ``tms`` rises, as for the instruction exit.
 
-Both of the first two exits were simulated on run r08's final netlist
-(``make scan-exit-sim``, ``make trst-shift-sim``). ``spec_in_ready`` rose
-in the fourth ``clk_core`` cycle after the instruction exit and in the
-first cycle after the release of ``trst_n``.
+The three exits were simulated on the RTL at 8.51 ns (run s01,
+``runs/s01/run.sh``): ``spec_in_ready`` read 0, 0, 0 and then 1 in the
+clock cycles after the Update-IR edge, after the ``tck`` edge that follows
+the entry into Test-Logic-Reset, and after the fall of ``trst_n``.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -597,18 +612,25 @@ A run is started and read through the TAP:
 #. Load MBIST_RUN (``0100``). BIST mode starts at Update-IR, and
    ``spec_in_ready`` falls at most three ``clk_core`` edges later.
 #. Go through Capture-DR, Shift-DR and Update-DR of the 1-bit BYPASS
-   register. Update-DR raises the start request.
+   register. Update-DR raises the start request. An Update-DR at the first
+   two ``tck`` edges after the release of ``rst_core_n`` is ignored, and
+   no run starts.
 #. Load MBIST_STATUS (``0101``), which keeps BIST mode, and read the 16-bit
    status register, with ``tms`` low in Run-Test/Idle between reads, until
    bit 0 (done) reads 1. The fail bits read zero while done is zero.
-#. Leave BIST mode by loading BYPASS or IDCODE, or by ``trst_n``.
+#. Leave BIST mode by loading BYPASS or IDCODE, by ``trst_n``, or through
+   Test-Logic-Reset (``tms`` high for five ``tck`` edges), which clears the
+   mode register at the ``tck`` edge after the TAP enters it. The input
+   then reopens as after an Update-IR.
 
 A run writes every word of every macro and clears all flags, so the
 canceller starts again at angle 0 with clear flags at the first chirp
 after it. Leaving BIST mode during a run abandons the run, and its done is
 never reported. The input reopens once the controller has held
-``BIST_EN`` low for a cycle, up to three cycles after an abandoned run,
-and spectrum beats are then dropped until the next ``spec_in_first``. An
+``BIST_EN`` low for a cycle: ``spec_in_ready`` rises at the third
+``clk_core`` edge after the Update-IR, or at the first after ``trst_n``
+falls, and up to three edges later after an abandoned run. Spectrum beats
+are then dropped until the next ``spec_in_first``. An
 Update-DR of MBIST_RUN during a run is ignored. The other cases are in
 Keitele-TLC interface, section Concurrent requests.
 

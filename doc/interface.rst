@@ -241,7 +241,8 @@ those below select BYPASS. The instruction register captures ``0101``.
 ``tdo`` changes on the falling edge of ``tck`` and is low when not
 shifting, except in scan mode, where its flop is a scan cell and follows
 its chain while ``scan_en`` is high. ``trst_n`` takes ``tdo`` low at once,
-without a ``tck`` edge.
+without a ``tck`` edge, and clears the ``tdo`` flop, so ``tdo`` stays low
+after the release until the TAP next shifts.
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +339,9 @@ Concurrent requests
      - the run is abandoned, the request drops, the copy of done keeps
        its value
    * - Update-DR of MBIST_RUN after a run has ended
-     - starts a new run, which clears the fail flags
+     - starts a new run, which clears the fail flags. A run has ended for
+       the TAP when its copy of done is set; an Update-DR before that is
+       ignored.
    * - ``rst_core_n`` during a run
      - the run stops, the request and the copy of done clear, done reads 0
    * - ``trst_n`` during a run
@@ -391,6 +394,6 @@ synchronizer stages that hold the mode are not in any chain.
 
 ``scan_en`` drives the scan multiplexers and the clock gates' test enables
 in every mode, so it must be low outside scan shift. When scan mode is
-left by ``trst_n`` in mid-shift, ``scan_en`` must fall by the release of
-``trst_n``, because the core reset that the exit causes lasts two
-``clk_core`` edges.
+left by ``trst_n`` in mid-shift, ``scan_en`` must be low by the second
+``clk_core`` edge after ``trst_n`` falls, because the core reset that the
+exit causes ends there, whatever the length of ``trst_n``.

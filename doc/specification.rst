@@ -149,7 +149,7 @@ says.
 The sequencer counts the pair index and chooses the angle. At each chirp
 start the angle becomes 0 if a restart takes effect there or if the chirp
 is the first since reset or since an MBIST run, and otherwise the previous
-chirp's angle plus one, or 0 when that reaches the angle count. A chirp
+chirp's angle plus one, or 0 when that equals or exceeds the angle count. A chirp
 that ends early still steps the angle, and so does a bypassed or frozen
 chirp. A new angle count applies at the chirp start where it takes effect,
 and a restart clears the flags before the first beat of its chirp samples
@@ -268,8 +268,9 @@ is 10 cycles, so 12 credits keep the input at one beat per cycle while the
 detector is always ready. ``res_out_ready`` reaches only the FIFO read side
 and the output register.
 
-``spec_in_ready`` is also low during ``rst_core_n``, in the two cycles of
-the reset synchronizer after it, and while the TAP holds MBIST mode.
+``spec_in_ready`` is also low during ``rst_core_n`` and rises at the third
+``clk_core`` edge after its release, or when BIST mode has been left if
+that is later. It is low while the TAP holds BIST mode.
 
 Resets
 ------
@@ -282,8 +283,10 @@ pipeline's valid bits, the credit count, the FIFO, the sequencer, the
 flags, the active and shadow settings, the alignment error and the MBIST
 controller with its fail flags). It also clears, asynchronously, the TAP's
 MBIST start request and its copy of done, which release through a two-flop
-synchronizer on ``tck``. It does not touch the TAP state, the instruction
-register or the mode register. Alone, it leaves the crossing idle and the
+synchronizer on ``tck``, so an Update-DR of MBIST_RUN at the first two
+``tck`` edges after the release is ignored, and no run starts. It does not
+touch the TAP state, the instruction register, the mode register or a
+value already captured for shifting. Alone, it leaves the crossing idle and the
 TAP in its current state.
 
 ``trst_n`` resets the TAP asynchronously to Test-Logic-Reset with IDCODE
@@ -319,23 +322,29 @@ reaches ``clk_core`` through two-flop synchronizers as static levels.
      - ``spec_in_ready`` is held low, and a run starts on Update-DR of
        MBIST_RUN
 
-Leaving scan mode, by instruction or by ``trst_n``, resets the
-``clk_core`` domain through the reset synchronizer, and clears the TAP's
-start request and copy of done at the same Update-IR, because after scan
-they hold the last pattern.
+Leaving scan mode, by instruction, through Test-Logic-Reset or by
+``trst_n``, asserts the ``clk_core`` domain's reset at once, when the
+TAP's mode register clears, and the reset releases through the reset
+synchronizer two ``clk_core`` edges later, so the input takes no beat
+before then. The exit also clears the TAP's start request and copy of
+done, because after scan they hold the last pattern.
 
 Entering BIST mode stops the input. ``spec_in_ready`` falls at most three
 ``clk_core`` edges after the Update-IR that selects the mode, and a beat
-accepted in that window is processed normally. A chirp open when the mode
-is entered is closed there. Its writes complete, and it sets no flag and
-no alignment error. An MBIST run starts only after every write of the
+accepted in that window is processed normally. The window's beats belong
+to the open chirp, which is closed at the edge where ``spec_in_ready``
+falls. Its writes complete, and it sets no flag and
+no alignment error. A ``trst_n`` before the mode has reached ``clk_core``
+leaves the open chirp open. An MBIST run starts only after every write of the
 accepted beats has reached its macro (a wait of 16 cycles), clears all
 flags and the angle sequence at the acknowledge, before the wait, and
 leaves them clear until it ends. A start abandoned during the wait has
 therefore cleared the flags too. Leaving
 BIST mode reopens the input once the controller has lowered ``BIST_EN``
-for a cycle, up to three cycles after an abandoned run, and the block then
-drops spectrum beats until the next ``spec_in_first``. Residuals already
+for a cycle: ``spec_in_ready`` rises at the third ``clk_core`` edge after
+the Update-IR, or at the first after ``trst_n`` falls, and up to three
+edges later after an abandoned run. The block then drops spectrum beats
+until the next ``spec_in_first``. Residuals already
 in the FIFO are sent normally. The core's done stays set until the next
 run start or ``rst_core_n``, and leaving BIST mode does not clear it.
 
