@@ -309,10 +309,31 @@ def check_sdc_timing(handoff, view, period_ns):
                 if len(section) < 2:
                     fail(path.name, f"no section '{title}'")
                     continue
-                body = re.split(r"^\w+ corner, \w+ mode: three worst", section[1], flags=re.M)[0]
+                body = re.split(r"^\w+ corner, \w+ mode: ", section[1], flags=re.M)[0]
                 paths = len(re.findall(r"^\s*-?\d+\.\d+\s+slack \((MET|VIOLATED)\)", body, re.M))
                 if paths != 3:
                     fail(path.name, f"{paths} paths under '{title}', expected 3")
+                # scan_en is timed in shift mode only, and held low in the others
+                title = f"{corner} corner, {mode} mode: paths from scan_en, {check}, "
+                section = text.split(title, 1)
+                if len(section) < 2:
+                    fail(path.name, f"no section '{title.rstrip(', ')}'")
+                    continue
+                head = re.match(r"(\d+) endpoints\n", section[1])
+                if not head:
+                    fail(path.name, f"no endpoint count under '{title.rstrip(', ')}'")
+                    continue
+                ends = int(head.group(1))
+                body = re.split(r"^\w+ corner, \w+ mode: ", section[1], flags=re.M)[0]
+                slack = re.findall(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)", body, re.M)
+                if mode == "shift" and (ends == 0 or len(slack) != 1):
+                    fail(path.name, f"scan_en {check} at {corner}: {ends} endpoints and {len(slack)} paths, "
+                         "shift mode must time it")
+                elif mode != "shift" and (ends or slack):
+                    fail(path.name, f"scan_en {check} at {corner}: {ends} endpoints timed, "
+                         f"{mode} mode holds it low")
+                elif mode == "shift":
+                    print(f"{path.name}: {corner} scan_en {check} {ends} endpoints, worst {slack[0][0]} ns")
 
 
 def main():

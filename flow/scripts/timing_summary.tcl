@@ -47,4 +47,35 @@ foreach {min_max check} {max setup min hold} {
   sta::report_path_ends [lrange $path_ends 0 2]
   sta::redirect_file_end
 }
+# paths from scan_en: shift mode leaves it free and times it into every
+# scan multiplexer and clock-gate test enable against its 10.0 ns budget
+# (Keitele-TLC integration notes, Port budgets); func, capture, bist and
+# jtag hold it low by case analysis, so they list no endpoint
+foreach {min_max check} {max setup min hold} {
+  set path_ends [find_timing_paths -from [get_ports scan_en] -path_delay $min_max \
+    -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+  set out [open $part a]
+  puts $out "\n$corner corner, $mode mode: paths from scan_en, $check, [llength $path_ends] endpoints\n"
+  # endpoints by clock and cell pin, with the worst slack of each
+  set kinds {}
+  foreach end $path_ends {
+    set pin [get_full_name [get_property $end endpoint]]
+    set cell [get_property [get_cells -of_objects [get_pins $pin]] ref_name]
+    set kind "[get_name [get_property $end endpoint_clock]] [regsub {_\d+$} $cell {}]/[lindex [split $pin /] end]"
+    if {![dict exists $kinds $kind]} {
+      dict set kinds $kind [list 0 [get_property $end slack] $pin]
+    }
+    dict set kinds $kind [lreplace [dict get $kinds $kind] 0 0 [expr {[lindex [dict get $kinds $kind] 0] + 1}]]
+  }
+  dict for {kind entry} $kinds {
+    lassign $entry count slack pin
+    puts $out [format "  %-28s %5d endpoints, worst %.3f ns at %s" $kind $count $slack $pin]
+  }
+  close $out
+  if {[llength $path_ends]} {
+    sta::redirect_file_append_begin $part
+    sta::report_path_ends [lrange $path_ends 0 0]
+    sta::redirect_file_end
+  }
+}
 puts "timing summary: $view $corner $mode written, clk_core [get_property [get_clocks clk_core] period] ns"
