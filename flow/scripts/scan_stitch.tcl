@@ -266,6 +266,99 @@ puts "scan_stitch: [llength $chain_cells] scan cells in chains, [llength $left_o
 array set sync_label {}
 find_synchronizers $chain_cells
 
+# hop repair
+# The requirements allow at most 150 um between consecutive cells of a
+# chain, so a chain cell with no other chain cell within that distance
+# would force a longer hop whatever the order. Such a cell is moved
+# toward its nearest chain cell until that lies 20 um inside the limit,
+# and legalized there with every other cell locked. The stage stops if a
+# moved cell still has no chain cell within the limit.
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc isolated_cells {cells max_hop} {
+  array set bucket {}
+  array set where {}
+  foreach inst $cells {
+    set point [center $inst]
+    set where($inst) $point
+    lappend bucket([expr {int([lindex $point 0] / $max_hop)}],[expr {int([lindex $point 1] / $max_hop)}]) $inst
+  }
+  set isolated {}
+  foreach inst $cells {
+    set point $where($inst)
+    set column [expr {int([lindex $point 0] / $max_hop)}]
+    set row [expr {int([lindex $point 1] / $max_hop)}]
+    set near 0
+    for {set i [expr {$column - 1}]} {$i <= $column + 1 && !$near} {incr i} {
+      for {set j [expr {$row - 1}]} {$j <= $row + 1 && !$near} {incr j} {
+        if {![info exists bucket($i,$j)]} {
+          continue
+        }
+        foreach other $bucket($i,$j) {
+          if {$other ne $inst && [manhattan $point $where($other)] <= $max_hop} {
+            set near 1
+            break
+          }
+        }
+      }
+    }
+    if {!$near} {
+      set best {}
+      set best_distance 1e30
+      foreach other $cells {
+        if {$other ne $inst && [manhattan $point $where($other)] < $best_distance} {
+          set best $other
+          set best_distance [manhattan $point $where($other)]
+        }
+      }
+      lappend isolated [list $inst $best $best_distance]
+    }
+  }
+  return $isolated
+}
+set isolated [isolated_cells $chain_cells $max_hop]
+if {[llength $isolated]} {
+  set moved {}
+  foreach entry $isolated {
+    lassign $entry inst other distance
+    lassign [center $inst] x y
+    lassign [center $other] x2 y2
+    set scale [expr {($max_hop - 20.0) / $distance}]
+    set dx [expr {round(($x2 + ($x - $x2) * $scale - $x) * $dbu)}]
+    set dy [expr {round(($y2 + ($y - $y2) * $scale - $y) * $dbu)}]
+    lassign [$inst getLocation] ox oy
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$ox + $dx}] [expr {$oy + $dy}]
+    lappend moved $inst
+    puts [format "scan_stitch: %s has no chain cell within %g um, the nearest %s at %.1f um; moved by %.1f, %.1f um" \
+      [$inst getName] $max_hop [$other getName] $distance [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $moved $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set still [isolated_cells $chain_cells $max_hop]
+  if {[llength $still]} {
+    foreach entry $still {
+      puts [format "scan_stitch: FAIL, %s still has no chain cell within %g um after the move (%.1f um)" \
+        [[lindex $entry 0] getName] $max_hop [lindex $entry 2]]
+    }
+    exit 1
+  }
+  foreach inst $moved {
+    lassign [center $inst] x y
+    puts [format "scan_stitch: %s legalized at %.2f, %.2f um" [$inst getName] $x $y]
+  }
+}
+
 set handle [open $work_dir/scan_cells.tsv w]
 foreach inst $chain_cells {
   set name [$inst getName]
