@@ -20,11 +20,15 @@ and the chain and TAP descriptions serve both, and each grade has its own
 constraints, timing models and timing reports, named after its sign-off
 configuration. The 117.5 MHz grade keeps release 1.1's names
 (``keitele_tlc_*``), and the 125 MHz grade's files are
-``keitele_tlc_125_*``. Every built file below comes from run r24 at
-commit b2bece4, the sign-off run of release 2.2 (``make signoff
-THREADS=8`` from a clean checkout, see Keitele-TLC releases, Release 2.2).
-Release 2.2 is release 2.0's layout with decap cells in every row site
-free of logic.
+``keitele_tlc_125_*``. The set of release 2.2 comes from run r24 at
+commit b2bece4 (Keitele-TLC releases, Release 2.2). The set described
+here is the one that the flow of main writes, as in run r28 at commit
+90aea40 (``make signoff THREADS=8`` from a clean checkout), the first
+clean run of release 2.3's changes. r28 is not a release, because its
+chains miss the hop limit (Keitele-TLC releases, Release 2.3, not yet
+signed off). Its layout has the floorplan, outline, ports, pin positions
+and supply taps of release 2.2, with decap cells in the row sites free
+of logic.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +125,8 @@ func, bist and jtag give the same model at each corner. The case analysis
 on the mode bits is all that sets these three modes apart, and it changes
 no path from or to a port. Each is still written from its own session, so
 that a later difference between them would show. shift has clocks of its
-own and ``scan_en`` high, and capture holds the scan mode bits.
+own and leaves ``scan_en`` free, so its models carry ``scan_en``'s setup
+and hold arcs. capture holds the scan mode bits and ``scan_en`` low.
 
 The hand-off SDC is written from a copy of the block's SDC with every
 ``set_driving_cell`` removed. With a driving cell on the clock port, the
@@ -602,7 +607,11 @@ done are cleared too, because after scan they hold the last pattern.
 The three exits were simulated on the RTL at 8.51 ns (run s01,
 ``runs/s01/run.sh``): ``spec_in_ready`` read 0, 0, 0 and then 1 in the
 clock cycles after the Update-IR edge, after the ``tck`` edge that follows
-the entry into Test-Logic-Reset, and after the fall of ``trst_n``.
+the entry into Test-Logic-Reset, and after the fall of ``trst_n``. On
+run r28's final netlist (``make scan-exit-sim``, ``make trst-shift-sim``)
+``spec_in_ready`` was first high at the fourth falling ``clk_core`` edge
+after the ``tck`` edge that leaves Update-IR, and in the first cycle after
+the release of ``trst_n``.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -781,6 +790,34 @@ Status register
 ``tap.json`` gives the same map. In run r08 the gate-level MBIST test with
 a stuck bit planted in ``u_lane1.u_coef3`` read status ``0401``, which is
 done and bit 10.
+
+Changes from release 2.2
+------------------------
+
+Release 2.3, not yet signed off, mends two defects of the TAP and reset
+logic and times ``scan_en`` at sign-off (Keitele-TLC releases, Release
+2.3, not yet signed off). It is a new layout of the same floorplan,
+ports, pin positions and supply taps. For the chip the changes are these:
+
+* Leaving scan mode, by instruction, through Test-Logic-Reset or by
+  ``trst_n``, resets the ``clk_core`` domain from the moment the mode
+  register clears, and ``spec_in_ready`` stays low until the third
+  ``clk_core`` edge after it (Scan). In release 2.2 the instruction and
+  Test-Logic-Reset exits left ``spec_in_ready`` high for two more cycles,
+  and a beat accepted there was lost.
+* ``trst_n`` clears the ``tdo`` flop, so ``tdo`` stays low after
+  ``trst_n`` until the TAP next shifts, also with ``tck`` held low.
+* The shift mode's SDC leaves ``scan_en`` free, and the shift mode's
+  timing models carry its setup and hold arcs to ``clk_core`` and
+  ``tck``, so the chip can time the tester's ``scan_en`` path into the
+  block (Port budgets). The other modes hold it low as before.
+* Every cell is placed anew, so the chains are ordered again: their
+  lengths and lockup latches change, and scan patterns must be generated
+  again from the release 2.3 netlist and ``chains.json``.
+* Every file of the hand-off set is written again from release 2.3's
+  layout. The port list, pin positions, outline, supply taps, TAP instructions,
+  IDCODE and MBIST status map are release 2.2's, so IDCODE does not tell
+  the two releases apart.
 
 Changes from release 2.1
 ------------------------

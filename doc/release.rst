@@ -2,7 +2,158 @@ Keitele-TLC releases
 ====================
 
 Each release is named by the commit whose clean build it is. Release 2.2
-is the current one.
+is the current one; release 2.3 is not yet signed off.
+
+Release 2.3, not yet signed off
+-------------------------------
+
+Release 2.3 mends two defects of release 2.2 and times ``scan_en`` at
+sign-off, in a new layout of the same floorplan, outline, ports, pin
+positions and supply taps. Its first clean run, r28, missed the scan hop
+limit, so it is not yet a release. The changes are these:
+
+* Leaving scan mode by instruction or through Test-Logic-Reset reset the
+  ``clk_core`` domain only once the cleared mode bit had crossed the
+  two-flop synchronizer, so ``spec_in_ready`` stayed high for the first two
+  ``clk_core`` cycles after the exit and a beat accepted there was cleared
+  by the reset. The core reset synchronizer now takes its test mode from
+  the synchronized bit and the TAP's own mode register together
+  (``rtl/keitele_tlc.sv``), so the exit asserts the reset at once and
+  ``spec_in_ready`` rises at the third ``clk_core`` edge after the mode
+  register clears, after every exit (run s01, runs/s01_scan_exit_ready.rst).
+  The crossing of the mode register into the reset is listed in the
+  sign-off configuration's crossings.
+* The ``tdo`` flop had no reset, so after ``trst_n`` with ``tck`` held low
+  ``tdo`` showed the flop's last value. ``trst_n`` now clears it
+  (``rtl/tlc_tap.sv``).
+* No sign-off mode timed ``scan_en``: every mode held it by case analysis,
+  and the flow cut its setup paths from the clock tree on. Shift mode now
+  leaves it free, so its paths into every scan multiplexer and clock-gate
+  test enable are timed for setup and hold against its 10.0 ns budget at
+  20 ns, the shift mode's Liberty models carry its arcs, and the shift
+  mode's timing reports list its endpoints and worst path. The flow's own
+  mode times it against the grade budget into the ``clk_core`` registers
+  and clock gates; its setup paths into the ``tck`` registers are left to
+  shift mode there, because with the flow mode's clocks they are a
+  crossing (``constraints/keitele_tlc.sdc``).
+
+The mends change synthesis, so every cell is placed and routed anew by
+the unchanged flow. The database before fill is new, and so are the scan
+chains' order, the clock tree, the hold buffers and the fill.
+
+``make signoff THREADS=8`` on a clean clone of commit 90aea40 into an
+empty build folder (run r28, runs/r28_release_2_3_candidate.rst) gave SIGNOFF PASS
+at both grades, ``keitele_tlc: 30 passed`` and ``keitele_tlc_125: 30
+passed``, and every project check that ended passed but the chain
+check; the four-state ``trst_n`` run, the reset check and both MBIST runs
+at 8.0 ns were ended unfinished:
+
+.. code-block:: text
+
+   check_chains: 16 chains, lengths 260 to 261, longest hop 152.2 um (chain 1: u_lane0.c_3[6]$_DFF_P_ to u_lane0.c_4[8]$_DFF_P_), 8 lockup latches
+   check_chains: FAIL: chain 1: hop of 152.2 um from u_lane0.c_3[6]$_DFF_P_ to u_lane0.c_4[8]$_DFF_P_
+
+Placement had left ``u_lane0.c_3[6]`` with no other chain cell within
+150 um, so every chain order had a hop over the limit; the stitch stage
+had printed the hop and gone on. Commit 1937fbc makes the stitch stage
+move such a cell toward its nearest chain cell until that lies 20 um
+inside the limit, legalize it with every other cell locked, and stop if
+one is still alone. On r28's placement it moved the cell by 21.5 um, and
+the chains came out with a longest hop of 147.7 um. The layout changes
+from the stitch stage on, so release 2.3 needs a clean run of commit
+1937fbc, its release runs and its hand-off set. The release runs were not
+run on r28.
+
+The figures below are r28's. A clean run of commit 1937fbc places and
+routes anew from the stitch stage on, so its figures will differ.
+
+.. list-table:: Release 2.3 against release 2.2
+   :header-rows: 1
+
+   * - figure
+     - release 2.2 (r24)
+     - r28 (commit 90aea40)
+   * - worst setup at slow, func, capture, bist, jtag, 8.51 ns and 8.0 ns
+     - +0.674 ns, +0.304 ns
+     - +0.873 ns, +0.418 ns
+   * - worst setup at typ / fast, the same modes, 8.51 ns
+     - +1.464 / +1.917 ns
+     - +1.588 / +1.980 ns
+   * - worst setup at typ / fast, the same modes, 8.0 ns
+     - +1.254 / +1.707 ns
+     - +1.378 / +1.770 ns
+   * - worst hold at fast / typ / slow, func, bist, jtag
+     - +0.055 / +0.105 / +0.178 ns
+     - +0.036 / +0.072 / +0.132 ns
+   * - worst hold at fast / typ / slow, capture and shift
+     - +0.066 / +0.124 / +0.178 ns
+     - +0.036 / +0.082 / +0.133 ns
+   * - shift at 20 ns, setup slow / typ / fast
+     - +4.664 / +5.454 / +5.907 ns
+     - +4.863 / +5.578 / +5.970 ns
+   * - ``scan_en`` in shift, setup slow / typ / fast
+     - not timed
+     - +6.325 / +7.606 / +8.358 ns, 4,225 endpoints
+   * - ``scan_en`` in shift, hold slow / typ / fast
+     - not timed
+     - +0.366 / +0.223 / +0.145 ns
+   * - cells at synthesis, standard cells placed
+     - 45,516, 50,600
+     - 45,564, 50,780
+   * - utilization, hold share
+     - 53.11%, 1.15% (506 cells)
+     - 53.21%, 1.09% (482 cells)
+   * - scan chains, longest hop, lockup latches
+     - 16 of 260 to 261 cells, 141.8 um, 10
+     - 16 of 260 to 261 cells, 152.2 um (over the limit), 8
+   * - power in the workload window, 8.51 ns and 8.0 ns
+     - 79.31 mW, 84.34 mW
+     - 79.17 mW, 84.21 mW
+   * - IR drop in the workload window, 8.51 ns and 8.0 ns
+     - 0.66%, 0.70%
+     - 0.67% (7.21 mV), 0.71% (7.66 mV)
+   * - IR drop at scan shift, VDD and VSS, as built
+     - 0.25% (2.74 mV), 0.24% (2.59 mV)
+     - 0.25% (2.72 mV), 0.25% (2.66 mV)
+   * - IR drop at scan shift, VDD and VSS, without spacer cells
+     - 0.25% (2.74 mV), 0.25% (2.65 mV)
+     - 0.26% (2.76 mV), 0.25% (2.71 mV)
+   * - decap cells, capacitance
+     - 165,698, 5.637 nF
+     - 165,420, 5.622 nF
+   * - row sites free of logic
+     - 2,113,308 um2, 96.1% decap, none empty
+     - 2,108,561 um2, 96.0% decap, none empty
+   * - LVS, instances compared
+     - 247,104
+     - 247,095
+   * - DRC, LVS, routing, antenna
+     - 3, 11, 6 and 1 items passed, 0 DRC markers
+     - the same, 0 DRC markers
+
+The timed endpoints of the sign-off configuration rose from 48,967 to
+53,208, about the 4,225 ``scan_en`` endpoints that shift mode now times.
+The endpoints under an exception rose from 475 to 1,817. The 1,342 more
+are close to twice the 673 reset pins of the core that the TAP's mode
+bit now reaches in jtag mode, each under the crossing's maximum delay and
+its hold cut; the count was not broken down further.
+
+Known limitations of release 2.3 so far
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The gate-level scan-exit run checks that ``spec_in_ready`` falls and
+  rises after the Update-IR, not the cycle in which it rises; the cycle
+  is checked on the RTL by the bench. The exit through Test-Logic-Reset
+  was simulated only on the RTL (run s01), in no bench or gate-level run.
+* The flow's own mode does not time ``scan_en`` into the ``tck``
+  registers for setup, since with the flow mode's clocks that path is a
+  crossing; shift mode times it at sign-off (+6.325 ns at slow).
+* IDCODE is unchanged, so it does not tell release 2.3 from 2.2.
+* The hop repair of the stitch stage was run only on r28's placement, and
+  its stop on a cell that stays alone was seen only with a 20 um limit
+  put in by hand.
+* Release 2.2's limitations hold unchanged, and those of 2.1 and 2.0 were
+  not revisited.
 
 Release 2.2
 -----------

@@ -53,8 +53,11 @@ Runs
        each of 28 ``clk_core`` cycles after an MBIST start
    * - ``tap``
      - IDCODE after ``trst_n`` and Test-Logic-Reset, register lengths, every
-       unknown opcode, ``tdo`` edges, ``trst_n`` in Shift-DR, the MBIST wait
-       against a running input, with both clocks at 20 ns
+       unknown opcode, ``tdo`` edges, ``trst_n`` in Shift-DR, ``tdo`` low
+       after ``trst_n`` with ``tck`` held low, ``spec_in_ready`` low at the
+       first two ``clk_core`` edges after the Update-IR that leaves scan
+       mode, the MBIST wait against a running input, with both clocks at
+       20 ns
    * - ``mbist``
      - a run with a stuck-at-0 bit in every macro that only background 1
        finds, then a clean run without reset, BIST mode in mid-chirp with
@@ -66,7 +69,9 @@ Runs
    * - ``scan``
      - SCAN through the TAP, then a configuration of 12 angles and 12
        chirps with random ``scan_en`` while no macro may be accessed, exit
-       by BYPASS and by ``trst_n``, traffic after
+       by BYPASS and by ``trst_n``, ``spec_in_ready`` low at the first two
+       ``clk_core`` edges after the Update-IR that leaves scan mode,
+       traffic after
    * - ``first_chirps``
      - residual power after reset and after a restart against bypass
        (design review R3), second chirp at angle count 1 (R12)
@@ -209,6 +214,12 @@ Known gaps
   between the end of the load and the exit.
 * ``scan_out`` is left out of the four-state check: each bit is a chain's
   last cell, mostly a data register without reset.
+* The gate-level scan-exit run checks that ``spec_in_ready`` falls and
+  rises after the Update-IR, not the cycle in which it rises. The cycles
+  after each scan exit are checked by the bench on the RTL (``scan`` and
+  ``tap`` runs, the first two edges after the Update-IR) and were printed
+  by run s01 on the RTL. The exit through Test-Logic-Reset is simulated
+  only in run s01, on the RTL; no bench run or gate-level run takes it.
 * ``LANES`` = 1 is specified but not built, so it is not simulated.
 * The MBIST wait before ``BIST_EN`` matters only when ``tck`` is close to
   the ``clk_core`` period, so one run uses 20 ns for both clocks.
@@ -761,3 +772,80 @@ the nine of release 2.1 with the same texts as in r22, and
 ``.ci/run`` on a clean clone of commit 13e18c7 with an empty HOME passed
 its 12 targets in 1,004 s, run at nice 19 beside r24. On a clean clone of commit c13b4f2, run alone with an empty
 HOME, it passed its 12 targets in 989 s.
+
+Release 2.3: scan exits, ``tdo`` reset and ``scan_en`` timing
+--------------------------------------------------------------
+
+The locked bench of release 2.3 adds two checks. In the ``scan`` and
+``tap`` runs, ``spec_in_ready`` must be low at the first two ``clk_core``
+edges after the Update-IR that leaves scan mode, and in the ``tap`` run
+``tdo`` must stay low after ``trst_n`` with ``tck`` held low. On the RTL
+of release 2.2 both runs failed with seven ERROR lines, and on the mended
+RTL the bench passed 16 of 16 (run s01, runs/s01_scan_exit_ready.rst).
+Run s01 also printed ``spec_in_ready`` in the cycles after each of the
+three scan exits on the RTL, before and after the mend.
+
+Run r28, the clean ``make signoff THREADS=8`` of commit 90aea40 on a new
+layout, gave SIGNOFF PASS at both grades. Its bench passed 16 of 16 runs,
+coverage was 100% of lines (535 of 535) and branches (242 of 242), and 28
+of 30 mutants were caught, 19 of 20 in control, with release 2.2's three
+survivors. Of its project checks, the chain check failed on a hop of
+152.2 um (Keitele-TLC releases, Release 2.3, not yet signed off). The
+pin, fill, hold-share, utilization, decap and scan-shift IR checks
+passed, and at 8.51 ns every gate-level and scan check passed on its
+final netlist: scan shift 16 of 16 chains; scan exit by BYPASS 8 of 8
+with ``spec_in_ready rose in cycle 3 after the exit``, counted in falling
+``clk_core`` edges from the ``tck`` edge that leaves Update-IR, and
+``trst_n`` in mid-shift 9 of 9 with ``spec_in_ready high in cycle 1 after
+the release of trst_n``, in Verilator and Icarus; no unknown control
+output after reset; MBIST through the TAP done after 175.9 us with fail
+bits ``00000000000000``, and ``00001000000000`` with the injected fault.
+At 8.0 ns scan shift passed 16 of 16 chains; scan exit 8 of 8 (``rose in cycle 3``) and
+``trst_n`` in mid-shift 9 of 9 (``high in cycle 1``) passed in Verilator,
+and scan exit in Icarus four-state. The four-state ``trst_n`` run, the
+reset check and both MBIST runs at 8.0 ns were still running when these
+notes were written and were ended unfinished, so ``make signoff`` of r28
+did not run to its end.
+
+The hand-off timing reports have a new section for each corner and check,
+``paths from scan_en``, with the number of endpoints, the worst slack by
+endpoint clock and cell pin, and the worst path. Shift mode times
+``scan_en``, and the other modes hold it low, so their sections list no
+endpoint. ``make views-check`` (``scripts/check_views.py``) reads the
+sections back: it fails when one is missing, when shift mode lists no
+endpoint or no path, and when another mode lists one. It was seen to
+fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - printed
+   * - r27's hand-off set, whose timing reports were written before the
+       section existed
+     - ``check_views: FAIL keitele_tlc_func_timing.rpt: no section 'slow
+       corner, func mode: paths from scan_en, setup'`` and the same for
+       every mode, corner and check of both grades, 60 in all
+   * - r27's reports written again with the section, the 117.5 MHz func
+       report's slow setup count changed from 0 to 5
+     - ``check_views: FAIL keitele_tlc_func_timing.rpt: scan_en setup at
+       slow: 5 endpoints timed, func mode holds it low``
+
+The same reports written again on r27's layout passed the read-back, with
+4,225 ``scan_en`` endpoints in shift mode at each corner of both grades,
+and so did r28's own hand-off set.
+
+The stitch stage now moves a chain cell that has no other chain cell
+within the 150 um hop limit (commit 1937fbc) and stops if one is still
+alone after legalization. With the limit set to 20 um by hand in a copy
+of the stage, run on r28's placement, it stopped with lines such as
+``scan_stitch: FAIL, u_lane1.c_3\[0\]$_DFF_P_ still has no chain cell
+within 20 um after the move (24.5 um)``. With the real limit it moved
+``u_lane0.c_3[6]`` by 21.5 um, and ``scripts/check_chains.py`` passed on
+the chains it wrote (longest hop 147.7 um).
+
+``.ci/run`` on a clean clone of commit 90aea40 with an empty HOME failed:
+``ci: chains-check FAILED``, 10 passed and 1 failed, on the same hop of
+152.2 um at the stitch stage. On a clean clone of commit 1937fbc it
+passed its 12 targets in 1,411 s, with ``check_chains: PASS`` and a
+longest hop of 147.7 um, beside r28's project checks.

@@ -8,8 +8,9 @@ corners. Before the clock tree the clocks are ideal, so hold is not given.
 The routed run's figures come from the sign-off run on the extracted
 layout. Area is the standard-cell area without fill.
 A record of each run is in the file named in the first column.
-``runs/signoff.csv`` holds the main figures of run r08 and is written by
-``signoff run --record``, which later runs are compared with.
+``runs/signoff.csv`` holds the main figures of run r27's layout, which
+r28 repeats, and is written by ``signoff run --record``, which later runs
+are compared with.
 
 .. list-table::
    :header-rows: 1
@@ -354,3 +355,25 @@ A record of each run is in the file named in the first column.
      - 0
      - 0
      - 717,653
+   * - ``s01_scan_exit_ready`` (s01)
+     - ad6fa3e, 03cc4ba
+     - RTL only: ``spec_in_ready`` after each scan exit, and the locked
+       bench before and after the mends
+     - not laid out
+     - not laid out
+     - not laid out
+     - not laid out
+     - not laid out
+     - not laid out
+   * - ``r28_release_2_3_candidate`` (r28; r25 stopped, r26 cut off, r27
+       the layout for the record)
+     - 90aea40 (r27: f5a9c13)
+     - clean ``make signoff``: new layout of the mended RTL, ``scan_en``
+       timed in shift, GDS, hand-off views, both grades' sign-off passed;
+       the chain check failed on one hop of 152.2 um, so not a release
+     - +0.418 at 8.0 ns, +0.873 at 8.51 ns
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 722,400
