@@ -8,9 +8,8 @@ corners. Before the clock tree the clocks are ideal, so hold is not given.
 The routed run's figures come from the sign-off run on the extracted
 layout. Area is the standard-cell area without fill.
 A record of each run is in the file named in the first column.
-``runs/signoff.csv`` holds the main figures of run r27's layout, which
-r28 repeats, and is written by ``signoff run --record``, which later runs
-are compared with.
+``runs/signoff.csv`` holds the main figures of run r29's layout and is
+written by ``signoff run --record``, which later runs are compared with.
 
 .. list-table::
    :header-rows: 1
