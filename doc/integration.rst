@@ -22,12 +22,10 @@ configuration. The 117.5 MHz grade keeps release 1.1's names
 (``keitele_tlc_*``), and the 125 MHz grade's files are
 ``keitele_tlc_125_*``. The set of release 2.2 comes from run r24 at
 commit b2bece4 (Keitele-TLC releases, Release 2.2). The set described
-here is the one that the flow of main writes, as in run r28 at commit
-90aea40 (``make signoff THREADS=8`` from a clean checkout), the first
-clean run of release 2.3's changes. r28 is not a release, because its
-chains miss the hop limit (Keitele-TLC releases, Release 2.3, not yet
-signed off). Its layout has the floorplan, outline, ports, pin positions
-and supply taps of release 2.2, with decap cells in the row sites free
+here is release 2.3's, written by run r29 (``make signoff THREADS=8``
+from a clean checkout of commit b5191f7, whose flow release 2.3's commit
+66446db keeps; Keitele-TLC releases, Release 2.3). Its layout has the
+floorplan, outline, ports, pin positions and supply taps of release 2.2, with decap cells in the row sites free
 of logic.
 
 .. list-table::
@@ -319,7 +317,7 @@ strip of the west and east columns), which earlier releases left empty.
 The capacitance of each cell is taken from the kit's cell netlist in
 ngspice at the typical corner and 1.2 V (``make decap-capacitance``).
 
-.. list-table:: Decap cells of release 2.2 (run r24)
+.. list-table:: Decap cells of release 2.3 (run r29)
    :header-rows: 1
 
    * - supply pair
@@ -330,23 +328,24 @@ ngspice at the typical corner and 1.2 V (``make decap-capacitance``).
    * - VDD to VSS
      - ``sg13g2_decap_8``
      - 35.47 fF
-     - 151,990
-     - 5,391.8 pF
+     - 151,425
+     - 5,371.8 pF
    * - VDD to VSS
      - ``sg13g2_decap_4``
      - 17.92 fF
-     - 13,708
-     - 245.7 pF
+     - 14,031
+     - 251.4 pF
    * - VDD to VSS
      - total
      -
-     - 165,698
-     - 5.637 nF
+     - 165,456
+     - 5.623 nF
 
-The block has one supply pair. Of the 2,113,308 um2 of row sites free of
-logic, the decap cells take 2,029,882 um2 (96.1%), and plain fill the other
-83,426 um2 (3.9%, 30,792 cells). Release 2.1 had 5.319 nF on 90.7% of the same sites, with 5.4%
-left empty. The decap leakage is part of the sign-off power. No dynamic IR
+The block has one supply pair. Of the 2,108,757 um2 of row sites free of
+logic, the decap cells take 2,025,050 um2 (96.0%), and plain fill the other
+83,707 um2 (4.0%, 30,822 cells). Release 2.2 had 5.637 nF on 96.1% of
+its free sites, and release 2.1 5.319 nF on 90.7%, with 5.4% left empty.
+The decap leakage is part of the sign-off power. No dynamic IR
 analysis is run, because the specification's IR limit is static. The
 capacitance above is given for the chip's own analysis of supply noise.
 
@@ -608,7 +607,8 @@ The three exits were simulated on the RTL at 8.51 ns (run s01,
 ``runs/s01/run.sh``): ``spec_in_ready`` read 0, 0, 0 and then 1 in the
 clock cycles after the Update-IR edge, after the ``tck`` edge that follows
 the entry into Test-Logic-Reset, and after the fall of ``trst_n``. On
-run r28's final netlist (``make scan-exit-sim``, ``make trst-shift-sim``)
+run r29's final netlist (``make scan-exit-sim``, ``make trst-shift-sim``,
+at both grades)
 ``spec_in_ready`` was first high at the fourth falling ``clk_core`` edge
 after the ``tck`` edge that leaves Update-IR, and in the first cycle after
 the release of ``trst_n``.
@@ -794,9 +794,8 @@ done and bit 10.
 Changes from release 2.2
 ------------------------
 
-Release 2.3, not yet signed off, mends two defects of the TAP and reset
-logic and times ``scan_en`` at sign-off (Keitele-TLC releases, Release
-2.3, not yet signed off). It is a new layout of the same floorplan,
+Release 2.3 mends two defects of the TAP and reset logic and times
+``scan_en`` at sign-off (Keitele-TLC releases, Release 2.3). It is a new layout of the same floorplan,
 ports, pin positions and supply taps. For the chip the changes are these:
 
 * Leaving scan mode, by instruction, through Test-Logic-Reset or by
@@ -811,6 +810,11 @@ ports, pin positions and supply taps. For the chip the changes are these:
   timing models carry its setup and hold arcs to ``clk_core`` and
   ``tck``, so the chip can time the tester's ``scan_en`` path into the
   block (Port budgets). The other modes hold it low as before.
+* The worst setup slack at slow is +0.760 ns at 117.5 MHz and +0.250 ns
+  at 125 MHz (release 2.2: +0.674 and +0.304 ns), and the worst hold
+  slack +0.032 ns at fast (+0.055 ns). The sign-off power in the workload
+  window is 79.03 mW at 117.5 MHz and 84.06 mW at 125 MHz (79.31 and
+  84.34 mW). Run r29 gives all three.
 * Every cell is placed anew, so the chains are ordered again: their
   lengths and lockup latches change, and scan patterns must be generated
   again from the release 2.3 netlist and ``chains.json``.

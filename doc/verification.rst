@@ -785,27 +785,41 @@ RTL the bench passed 16 of 16 (run s01, runs/s01_scan_exit_ready.rst).
 Run s01 also printed ``spec_in_ready`` in the cycles after each of the
 three scan exits on the RTL, before and after the mend.
 
-Run r28, the clean ``make signoff THREADS=8`` of commit 90aea40 on a new
-layout, gave SIGNOFF PASS at both grades. Its bench passed 16 of 16 runs,
-coverage was 100% of lines (535 of 535) and branches (242 of 242), and 28
-of 30 mutants were caught, 19 of 20 in control, with release 2.2's three
-survivors. Of its project checks, the chain check failed on a hop of
-152.2 um (Keitele-TLC releases, Release 2.3, not yet signed off). The
-pin, fill, hold-share, utilization, decap and scan-shift IR checks
-passed, and at 8.51 ns every gate-level and scan check passed on its
-final netlist: scan shift 16 of 16 chains; scan exit by BYPASS 8 of 8
-with ``spec_in_ready rose in cycle 3 after the exit``, counted in falling
-``clk_core`` edges from the ``tck`` edge that leaves Update-IR, and
-``trst_n`` in mid-shift 9 of 9 with ``spec_in_ready high in cycle 1 after
-the release of trst_n``, in Verilator and Icarus; no unknown control
-output after reset; MBIST through the TAP done after 175.9 us with fail
-bits ``00000000000000``, and ``00001000000000`` with the injected fault.
-At 8.0 ns scan shift passed 16 of 16 chains; scan exit 8 of 8 (``rose in cycle 3``) and
-``trst_n`` in mid-shift 9 of 9 (``high in cycle 1``) passed in Verilator,
-and scan exit in Icarus four-state. The four-state ``trst_n`` run, the
-reset check and both MBIST runs at 8.0 ns were still running when these
-notes were written and were ended unfinished, so ``make signoff`` of r28
-did not run to its end.
+Run r29, the clean ``make signoff THREADS=8`` of commit b5191f7, built
+release 2.3's layout (runs/r29_release_2_3.rst). Its sign-off gave
+SIGNOFF PASS at 117.5 MHz, and at 125 MHz every check passed but the
+record (setup slack 0.250 ns against the 0.418 ns recorded from r27's
+layout, 0.16 ns allowed); commit b757b9d records r29's figures. Its
+bench passed 16 of 16 runs and its gate-level simulation 24 of 24 at
+both grades, coverage was 100% of lines (535 of 535) and branches (242
+of 242), and 28 of 30 mutants were caught, 19 of 20 in control, with
+release 2.2's three survivors. Every project check passed: chains (16
+of 260 to 261 cells, longest hop 147.7 um, 8 lockup latches), TAP
+description, hold share 1.10%, utilization 53.20%, pins 241 of 241,
+fill, scan-shift IR and decap capacitance 5.623 nF, and at each grade on
+the final netlist: scan shift 16 of 16 chains; scan exit by BYPASS 8 of
+8 with ``spec_in_ready rose in cycle 3 after the exit``, counted in
+falling ``clk_core`` edges from the ``tck`` edge that leaves Update-IR,
+and ``trst_n`` in mid-shift 9 of 9 with ``spec_in_ready high in cycle 1
+after the release of trst_n``, in Verilator and in Icarus four-state; no
+unknown control output after reset; MBIST through the TAP done after
+175.9 us at 8.51 ns and 169.9 us at 8.0 ns with fail bits ``00000000000000``, and ``00001000000000`` with
+the injected fault. The release runs of b757b9d on r29's build folder
+failed their faults check, 9 of 10: the planted fault
+``missing_lockup_latch`` removed the first lockup latch of chain 4, which
+has none in r29's layout, and its build stopped (``StopIteration``), which
+is no catch. Commit 66446db makes it take the first chain that has a
+lockup latch; on a copy of r29's ``chains.json`` the chain check then
+printed ``chain 3: u_lane1.p_flag[6]$_DFF_PN0_ (clk_core) to
+u_tap.data_shift_q[8]$_DFFE_PP_ (tck) with 0 lockup latches`` and
+FAIL. The release runs of 66446db on r29's build folder
+gave ``SIGNOFF PASS keitele_tlc: 31 passed`` and ``SIGNOFF PASS
+keitele_tlc_125: 31 passed``, faults 10 of 10 at each grade.
+
+Run r28, the clean ``make signoff THREADS=8`` of commit 90aea40, gave
+SIGNOFF PASS at both grades, but its chain check failed on a hop of
+152.2 um (runs/r28_release_2_3_candidate.rst); its four-state ``trst_n``
+run, reset check and MBIST runs at 8.0 ns were ended unfinished.
 
 The hand-off timing reports have a new section for each corner and check,
 ``paths from scan_en``, with the number of endpoints, the worst slack by
@@ -833,7 +847,7 @@ fail:
 
 The same reports written again on r27's layout passed the read-back, with
 4,225 ``scan_en`` endpoints in shift mode at each corner of both grades,
-and so did r28's own hand-off set.
+and so did r28's and r29's own hand-off sets.
 
 The stitch stage now moves a chain cell that has no other chain cell
 within the 150 um hop limit (commit 1937fbc) and stops if one is still
@@ -842,10 +856,13 @@ of the stage, run on r28's placement, it stopped with lines such as
 ``scan_stitch: FAIL, u_lane1.c_3\[0\]$_DFF_P_ still has no chain cell
 within 20 um after the move (24.5 um)``. With the real limit it moved
 ``u_lane0.c_3[6]`` by 21.5 um, and ``scripts/check_chains.py`` passed on
-the chains it wrote (longest hop 147.7 um).
+the chains it wrote (longest hop 147.7 um). In r29 the stage made the
+same move, and the chain check passed on the final layout's chains.
 
 ``.ci/run`` on a clean clone of commit 90aea40 with an empty HOME failed:
 ``ci: chains-check FAILED``, 10 passed and 1 failed, on the same hop of
 152.2 um at the stitch stage. On a clean clone of commit 1937fbc it
 passed its 12 targets in 1,411 s, with ``check_chains: PASS`` and a
 longest hop of 147.7 um, beside r28's project checks.
+On a clean clone of commit b757b9d with an empty HOME, run at nice 19
+beside the first release runs of r29, it passed its 12 targets in 941 s.

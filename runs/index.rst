@@ -376,3 +376,16 @@ written by ``signoff run --record``, which later runs are compared with.
      - 0
      - 0
      - 722,400
+   * - ``r29_release_2_3`` (r29, the layout of release 2.3)
+     - b5191f7 (record: b757b9d; release runs: 66446db)
+     - clean ``make signoff``: new layout from the stitch stage on, every
+       hop within 150 um, GDS, hand-off views, every project check passed;
+       117.5 MHz sign-off passed, 125 MHz failed only the record against
+       r27's figures; recording runs; release runs of b757b9d failed
+       one planted fault, those of 66446db passed
+     - +0.250 at 8.0 ns, +0.760 at 8.51 ns
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 722,204

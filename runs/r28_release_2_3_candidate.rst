@@ -70,7 +70,7 @@ to ``u_lane0.c_3[6]`` (at 1280.64, 1334.34 um) are ``u_lane0.c_4[8]`` at
 hop within 150 um. The same hop made ``.ci/run`` fail on a clean clone of
 90aea40 (``ci: chains-check FAILED``, 10 passed, 1 failed). Commit
 1937fbc makes the stitch stage move such a cell (Keitele-TLC releases,
-Release 2.3, not yet signed off). r28 is therefore not a release, and
+Release 2.3). r28 is therefore not a release, and
 its release runs were not made. It ran beside the release runs' first
 attempt (below) until 16:18 and beside ``.ci/run`` from 16:58, so its
 flow and views took longer than r27's.
