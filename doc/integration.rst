@@ -24,7 +24,10 @@ configuration. The 117.5 MHz grade keeps release 1.1's names
 commit b2bece4 (Keitele-TLC releases, Release 2.2). The set described
 here is release 2.3's, written by run r29 (``make signoff THREADS=8``
 from a clean checkout of commit b5191f7, whose flow release 2.3's commit
-66446db keeps; Keitele-TLC releases, Release 2.3). Its layout has the
+66446db keeps; Keitele-TLC releases, Release 2.3). Run r30, the clean
+``make signoff THREADS=8`` of 66446db's flow, wrote the same set again,
+equal byte for byte but for the dates in the SPEF headers and in the
+GDS's library and structure records. Its layout has the
 floorplan, outline, ports, pin positions and supply taps of release 2.2, with decap cells in the row sites free
 of logic.
 

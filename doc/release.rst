@@ -10,8 +10,9 @@ Release 2.3
 Release 2.3 mends two defects of release 2.2 and times ``scan_en`` at
 sign-off, in a new layout of the same floorplan, outline, ports, pin
 positions and supply taps, and its stitch stage keeps every scan hop
-within the limit. It is commit 66446db with the layout of run r29. The
-changes are these:
+within the limit. It is commit 66446db with the layout of run r29, which
+run r30, the clean ``make signoff THREADS=8`` of 66446db's flow, built
+again byte for byte. The changes are these:
 
 * Leaving scan mode by instruction or through Test-Logic-Reset reset the
   ``clk_core`` domain only once the cleared mode bit had crossed the
@@ -79,9 +80,30 @@ checkout whose ``build/keitele_tlc`` is r29's) gave:
 with faults 10 of 10 and record 19 of 19 at each grade, in 55:06 and
 52:53.
 
-A clean ``make signoff THREADS=8`` of 66446db itself has not been run. At
-8 threads the flow repeated r27's layout byte for byte in r28, so that
-run is expected to give r29's layout.
+``make signoff THREADS=8`` on a clean clone of commit 385c274, which is
+66446db with documents only, into an empty build folder, run r30
+(runs/r30_release_2_3_clean.rst), took 192:31 and ended with exit status
+0. Its final database, DEF and netlist are r29's byte for byte, its GDS
+and hand-off SPEF differ from r29's only in their dates, and its
+sign-off runs gave:
+
+.. code-block:: text
+
+   release-signoff: keitele_tlc: SIGNOFF PASS keitele_tlc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   release-signoff: keitele_tlc_125: SIGNOFF PASS keitele_tlc_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with every figure of both sign-off reports but the RTL simulation time
+equal to r29's, and the record check 19 of 19 at each grade. Every
+project check passed. The release
+runs of 66446db on r30's build folder gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS keitele_tlc: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS keitele_tlc_125: 31 passed; not applicable: frozen, rebuilt, levels
+
+with faults 10 of 10 and record 19 of 19 at each grade, in 65:02 and
+62:13.
 
 .. list-table:: Release 2.3 against release 2.2
    :header-rows: 1
@@ -169,9 +191,6 @@ its hold cut; the count was not broken down further.
 Known limitations of release 2.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* A clean ``make signoff THREADS=8`` of commit 66446db has not been run;
-  the layout and project checks are those of r29 (commit b5191f7), and
-  the release runs were made on r29's build folder.
 * The gate-level scan-exit run checks that ``spec_in_ready`` falls and
   rises after the Update-IR, and prints the cycle in which it rises; the
   bench checks that cycle on the RTL. The exit through Test-Logic-Reset

@@ -816,6 +816,18 @@ FAIL. The release runs of 66446db on r29's build folder
 gave ``SIGNOFF PASS keitele_tlc: 31 passed`` and ``SIGNOFF PASS
 keitele_tlc_125: 31 passed``, faults 10 of 10 at each grade.
 
+Run r30, the clean ``make signoff THREADS=8`` of commit 385c274 (66446db
+with documents only), built r29's layout again byte for byte
+(runs/r30_release_2_3_clean.rst). Its sign-off gave SIGNOFF PASS at both
+grades, 30 passed each, with every figure of the sign-off reports but
+the RTL simulation time equal to r29's and the record check 19 of 19;
+bench, gate-level simulation, coverage and mutants gave r29's results,
+and every project check passed with r29's figures, in 192:31 with exit
+status 0. The release runs
+of 66446db on r30's build folder gave ``SIGNOFF PASS keitele_tlc: 31
+passed`` and ``SIGNOFF PASS keitele_tlc_125: 31 passed``, faults 10 of 10
+at each grade.
+
 Run r28, the clean ``make signoff THREADS=8`` of commit 90aea40, gave
 SIGNOFF PASS at both grades, but its chain check failed on a hop of
 152.2 um (runs/r28_release_2_3_candidate.rst); its four-state ``trst_n``

@@ -389,3 +389,15 @@ written by ``signoff run --record``, which later runs are compared with.
      - 0
      - 0
      - 722,204
+   * - ``r30_release_2_3_clean`` (r30, the clean sign-off run of release
+       2.3)
+     - 385c274 (release runs: 66446db)
+     - clean ``make signoff``: r29's layout again byte for byte, GDS,
+       hand-off views, both grades' sign-off passed, every project check
+       passed; release runs of 66446db on its build folder
+     - +0.250 at 8.0 ns, +0.760 at 8.51 ns
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 722,204

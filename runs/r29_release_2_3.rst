@@ -235,5 +235,6 @@ Second attempt, commit 66446db, the same commands from 22:44:35:
    SIGNOFF PASS keitele_tlc_125: 31 passed; not applicable: frozen, rebuilt, levels
 
 They took 55:06 (117.5 MHz) and 52:53 (125 MHz), side by side and alone
-on the machine, and ended at 23:39:48. A clean ``make signoff
-THREADS=8`` of commit 66446db has not been run.
+on the machine, and ended at 23:39:48. The clean ``make signoff
+THREADS=8`` of 66446db's flow is run r30 (runs/r30_release_2_3_clean.rst),
+which built this layout again byte for byte.

@@ -11,17 +11,15 @@ two lanes, twelve 512x32 coefficient macros and two 256x16 power macros,
 full muxed-D scan, a March C- memory BIST over all 14 macros and an IEEE
 1149.1 TAP. One layout serves two speed grades, 117.5 MHz and 125 MHz.
 Release 2.3 (commit 66446db, layout of run r29) is signed off at both
-grades by its release runs. Leaving scan mode resets the `clk_core`
-domain at once, so `spec_in_ready` stays low until the reset has
+grades: run r30, the clean `make signoff THREADS=8` of its flow, rebuilt
+r29's layout byte for byte and passed at both, and so did the release
+runs of 66446db on r30's build folder. Leaving scan mode resets the
+`clk_core` domain at once, so `spec_in_ready` stays low until the reset has
 released after every exit, and `trst_n` clears the `tdo` flop. Shift mode
 leaves `scan_en` free, so its paths into every scan multiplexer and
 clock-gate test enable are timed at sign-off and carried by the shift
 mode's hand-off models. The stitch stage moves a scan cell that placement
-left with no other within the 150 um hop limit. Run r29 is the clean
-`make signoff THREADS=8` of commit b5191f7, whose flow 66446db keeps; its
-125 MHz sign-off failed only the record check, against figures recorded
-from the earlier layout, and 66446db holds r29's figures (recorded in
-b757b9d). A clean `make signoff` of 66446db itself has not been run.
+left with no other within the 150 um hop limit.
 
 <img src="doc/images/keitele_tlc_2_3_routed.png" alt="Routed block of release 2.3" width="480">
 
@@ -33,7 +31,9 @@ Figures are from run r29 (commit b5191f7, the layout of release 2.3),
 its sign-off runs of both grades on the extracted layout with 5% OCV and
 the specification's uncertainty, its hand-off timing reports and its
 project checks, and from the release runs of commit 66446db on r29's
-build folder. The figures of earlier releases are in
+build folder. Run r30, the clean `make signoff THREADS=8` of commit
+385c274 (66446db with documents only), gave every one of these figures
+again, from the same layout. The figures of earlier releases are in
 [Keitele-TLC releases](doc/release.rst).
 
 | target | specification | release 2.3 | run, commit |
@@ -88,14 +88,13 @@ Every command is listed in [Commands](doc/commands.rst).
 
 ## Closed and open
 
-Closed in release 2.3 (RTL, run r29 and the release runs of 66446db):
+Closed in release 2.3 (RTL, runs r29 and r30, and the release runs of 66446db):
 - Leaving scan mode by instruction or through Test-Logic-Reset resets the `clk_core` domain at once: `spec_in_ready` is low in the first three `clk_core` cycles after the mode register clears and rises at the third edge, after all three exits (run s01 on the RTL; on r29's final netlist, `make scan-exit-sim` and `make trst-shift-sim` at both grades). The locked bench's new checks fail on release 2.2's RTL and pass, 16 of 16 runs, on release 2.3's.
 - `trst_n` clears the `tdo` flop, so `tdo` stays low after `trst_n` with `tck` held low.
 - `scan_en` is timed at sign-off in shift mode, for setup and hold into all 4,225 scan multiplexers and clock-gate test enables, and the shift mode's hand-off models and timing reports carry it (r29, both grades). The clock-tree, routing and ECO stages no longer cut its setup paths; the flow's own mode leaves out only its setup paths into the `tck` registers, which are a crossing there.
 - The stitch stage moves a scan cell that has no other within the 150 um hop limit toward its nearest and stops if one stays alone; in r29 it moved one cell by 21.5 um, and the longest hop is 147.7 um.
 
 Open:
-- A clean `make signoff THREADS=8` of commit 66446db has not been run. Release 2.3's layout comes from r29, the clean run of b5191f7, which has the same flow and inputs; r29's 125 MHz sign-off failed the record check only (setup slack 0.250 ns against the 0.418 ns then recorded, 0.16 ns allowed), and 66446db holds r29's figures. The release runs of 66446db on r29's build folder passed at both grades.
 - The known limitations of each release ([Keitele-TLC releases](doc/release.rst), Known limitations).
 - No dynamic IR analysis is run, because the specification's IR limit is static. The decap capacitance is given for the chip's own analysis.
 - The final database carries no placement blockage, so an ECO that places logic on it must create the floorplan's blockages again.
@@ -108,7 +107,7 @@ Each release is rebuilt from a clean checkout of its commit. The thread
 count is part of the recipe, because the flow repeats exactly only at a
 fixed count.
 
-- 2.3, commit 66446db (its documents in the commit after it): the layout of `make signoff THREADS=8` on commit b5191f7 (run r29), then the two release runs above from a checkout of 66446db whose `build/keitele_tlc` is r29's. The two commits differ only in `runs/signoff.csv`, `runs/index.rst` and the planted fault `tests/faults/drop_lockup_latch.py`, which the flow does not read; `make signoff THREADS=8` of 66446db has not been run.
+- 2.3, commit 66446db (its documents in the commits after it): `make signoff THREADS=8`, then the two release runs above. Run r30 ran `make signoff THREADS=8` on commit 385c274, which differs from 66446db in documents only, and the release runs ran from a checkout of 66446db whose `build/keitele_tlc` is r30's. r30's layout is byte for byte that of run r29, the `make signoff THREADS=8` of commit b5191f7, whose flow and inputs 66446db keeps; 66446db adds r29's recorded figures (`runs/signoff.csv`), `runs/index.rst` and the planted fault `tests/faults/drop_lockup_latch.py`, which the flow does not read.
 - 2.2, commit b2bece4: `make signoff THREADS=8`, then the two release runs above.
 - 2.1, commit dd542ac: `make signoff THREADS=8`, then the two release runs above.
 - 2.0, commit 80e826e: `make signoff THREADS=8`, then the two release runs above.
