@@ -1,3 +1,5 @@
+source flow/scripts/sram_diodes.tcl
+
 # Shared by the ECO stages: after a stage's edits, only new or resized
 # cells move in legalization, and every net that touches a new, resized,
 # moved or removed cell loses its wires and is routed again from new
@@ -80,6 +82,9 @@ proc route_eco {} {
 # route.
 proc finish_eco {before stage} {
   set ::eco_name $stage
+  # an SRAM input whose net the edits split or moved gets its diode again
+  sram_input_diodes ${stage}_sram_diode
+  global_connect
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]

@@ -4,6 +4,7 @@ set input_db [dict get {global 5_cts.odb detailed 6_grt.odb} $step]
 source flow/scripts/open.tcl
 source flow/scripts/rc.tcl
 source flow/scripts/repair.tcl
+source flow/scripts/sram_diodes.tcl
 
 set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
@@ -78,6 +79,13 @@ if {$step eq "global"} {
   route_changes
 
   # antennas
+  # The SRAM inputs get their diodes once every repair that could split
+  # their nets has run (flow/scripts/sram_diodes.tcl gives the reason).
+  global_route -start_incremental
+  sram_input_diodes sram_diode
+  global_connect
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/6_grt_diodes.rpt
   repair_antennas $diode -iterations 5 -ratio_margin 30
   check_placement -verbose
   check_antennas -report_file $reports/6_grt_antennas.rpt
