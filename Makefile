@@ -132,14 +132,14 @@ bench-125: grade-designs
 	( time signoff run signoff/keitele_tlc_125.toml -j $(THREADS) --only lock,design,bench --out build/signoff_bench_125 ) 2>&1 \
 	  | tee $(LOGS)/bench_125.log
 
-# CI: bench at both grades (coverage and mutants at 117.5 MHz), the flow
-# through placement and chain stitching, own checks and the early sign-off
-# run, each timed. Two streams run side by side on the 15 cores: the
+# CI: bench at both grades (coverage and mutants at 117.5 MHz), the strict
+# antenna check on its bad input, the flow through placement and chain
+# stitching, own checks and the early sign-off run, each timed. Two streams run side by side on the 15 cores: the
 # 117.5 MHz bench at 8 threads, and the 125 MHz bench and then the flow at 7.
 # The grade's design file is written once ahead of both.
 CI_BENCH_THREADS := 8
 CI_FLOW_THREADS := 7
-CI_STREAM := bench-125 synth floorplan scan pdn place reports check stitch chains-check early
+CI_STREAM := antenna-check-test bench-125 synth floorplan scan pdn place reports check stitch chains-check early
 CI_OUT := build/ci
 
 ci: grade-designs
@@ -160,7 +160,7 @@ ci: grade-designs
 	if wait $$bench_pid; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "ci: output of the 117.5 MHz bench stream"; cat $(CI_OUT)/bench.out; \
 	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0 -a $$passed -eq 12
+	test $$failed -eq 0 -a $$passed -eq 13
 
 # clock tree, routing, ECO, fill and GDS
 cts: $(BUILD)/5_cts.odb
@@ -193,7 +193,8 @@ $(BUILD)/6_final.png: $(STAMPS)/routed_picture.hash
 	klayout -zz -rd def_file=$(BUILD)/6_final.def -rd png_file=$@ -r flow/scripts/picture.py
 
 # sign-off: every stage to GDS, both grades' sign-off side by side on the
-# layout, then the project's own checks on the final netlist
+# layout with the strict antenna check on its GDS, then the project's own
+# checks on the final netlist
 # The checks run whatever the verdicts, and those whose figure depends on
 # the clk_core period run once at each grade. The target fails at the end
 # if any run or check failed. Each run takes at most 7 jobs, so that the
@@ -215,10 +216,14 @@ release-signoff: grade-designs
 	  ( time signoff run signoff/$$grade.toml -D layout=$(BUILD) -j $(SIGNOFF_JOBS) ) > $(LOGS)/signoff_$$grade.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
+	$(MAKE) --no-print-directory antenna-strict CHECK_OUT=$(BUILD)/checks > $(LOGS)/antenna_strict.log 2>&1 & \
+	antenna_pid=$$!; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for grade in $(GRADES); do \
 	  echo "release-signoff: $$grade: $$(grep -h '^SIGNOFF ' $(LOGS)/signoff_$$grade.log | tail -n 1)"; \
 	done; \
+	wait $$antenna_pid || { echo "release-signoff: antenna-strict failed"; status=1; }; \
+	grep -h '^antenna strict: ' $(LOGS)/antenna_strict.log || echo "release-signoff: antenna-strict printed no verdict"; \
 	for check in $(filter-out $(GRADE_CHECKS),$(PROJECT_CHECKS)); do \
 	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD)/6_final.v CHECK_OUT=$(BUILD)/checks \
 	    DFT_WORK=$(BUILD)/checks/dft || { echo "release-signoff: $$check failed"; status=1; }; \

@@ -14,7 +14,8 @@ the folder given as ``BUILD=``.
    * - ``make ci``
      - the test command, in two streams side by side: the testbench,
        coverage and mutants through ``signoff`` at 8 threads, and at 7
-       threads the 125 MHz grade's bench, then synthesis, floorplan, scan
+       threads the strict antenna check on its bad input, the 125 MHz
+       grade's bench, then synthesis, floorplan, scan
        replacement, power grid, placement, placed timing, the floorplan
        check, chain stitching, the chain check and ``signoff run --early``
        of both grades
@@ -35,7 +36,9 @@ the folder given as ``BUILD=``.
    * - ``make signoff THREADS=8``
      - the layout to the GDS and its hand-off set, then the ``signoff``
        runs of both grades side by side on it
-       (``build/keitele_tlc/logs/signoff_<configuration>.log``), then every
+       (``build/keitele_tlc/logs/signoff_<configuration>.log``) with the
+       strict antenna check on the GDS beside them
+       (``build/keitele_tlc/logs/antenna_strict.log``), then every other
        project check, those that depend on the clk_core period once at each
        grade. It fails at the end if any of them failed.
    * - ``make grade-designs``
@@ -100,6 +103,17 @@ the folder given as ``BUILD=``.
      - static IR drop at scan-shift activity, fed at the five taps per
        rail, with the kit's resistances, as built and without spacer
        cells, each against 2%
+   * - ``make antenna-strict``
+     - antenna ratios of the final GDS (``FINAL_GDS``) with the gates and
+       wire inside the SRAMs, by a stricter form of the kit's antenna deck
+       that counts a driver or diode only from the metal layer that joins
+       it (``scripts/check_antenna_strict.py``, one thread unless
+       ``ANTENNA_THREADS`` is set)
+   * - ``make antenna-check-test``
+     - the same check on its bad input, a GDS of three inverters whose
+       input wires give ratios of 300, 210 and 20
+       (``tests/antenna/make_fixture.py``); passes only if the check fails
+       on the first, lists the second as standing and leaves out the third
    * - ``make decap-capacitance``
      - the decap cells' capacitance between VDD and VSS from the kit's cell
        netlists in ngspice (typical corner, 1.2 V), times the placed counts

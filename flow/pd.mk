@@ -6,7 +6,8 @@ PD_MODES := func shift
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := shift capture bist jtag
 
-.PHONY: views views-check pd-reports layout-picture hold-share utilization fill-check decap-capacitance ir-shift rc-compare
+.PHONY: views views-check pd-reports layout-picture hold-share utilization fill-check decap-capacitance ir-shift rc-compare \
+  antenna-strict antenna-check-test
 
 # timing after each stage, slow and fast corners
 pd-reports: $(foreach stage,5_cts 6_grt 6_route 6_final,$(foreach mode,$(PD_MODES),$(REPORTS)/$(stage)_$(mode).rpt))
@@ -81,6 +82,22 @@ utilization:
 fill-check:
 	mkdir -p $(CHECK_OUT)
 	( time FINAL_DB=$(FINAL_DB) $(OPENROAD) scripts/check_fill.tcl ) 2>&1 | tee $(CHECK_OUT)/fill.log
+
+# antenna ratios of the final GDS, with the gates and wire inside the SRAMs
+# (scripts/check_antenna_strict.py gives the deck's form and the verdict)
+# The deck takes one thread, so that it can run beside the two sign-off
+# runs on the 15 cores.
+FINAL_GDS ?= $(BUILD)/6_final.gds
+ANTENNA_THREADS ?= 1
+
+antenna-strict:
+	mkdir -p $(CHECK_OUT)
+	( time python3 scripts/check_antenna_strict.py --gds $(FINAL_GDS) --top keitele_tlc --out $(CHECK_OUT)/antenna \
+	  --threads $(ANTENNA_THREADS) ) 2>&1 | tee $(CHECK_OUT)/antenna_strict.log
+
+# the same check on its bad input, which it must fail
+antenna-check-test:
+	python3 tests/antenna/test_check.py build/antenna_check_test
 
 # decap capacitance between VDD and VSS, per cell from the kit's cell
 # netlists in ngspice and in total from the placed counts
