@@ -83,7 +83,8 @@ proc route_eco {} {
 proc finish_eco {before stage} {
   set ::eco_name $stage
   # an SRAM input whose net the edits split or moved gets its diode again
-  sram_input_diodes ${stage}_sram_diode
+  # (the name starts with a letter, as a Verilog name must)
+  sram_input_diodes sram_diode_$stage
   global_connect
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
