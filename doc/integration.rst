@@ -20,16 +20,14 @@ and the chain and TAP descriptions serve both, and each grade has its own
 constraints, timing models and timing reports, named after its sign-off
 configuration. The 117.5 MHz grade keeps release 1.1's names
 (``keitele_tlc_*``), and the 125 MHz grade's files are
-``keitele_tlc_125_*``. The set of release 2.2 comes from run r24 at
-commit b2bece4 (Keitele-TLC releases, Release 2.2). The set described
-here is release 2.3's, written by run r29 (``make signoff THREADS=8``
-from a clean checkout of commit b5191f7, whose flow release 2.3's commit
-66446db keeps; Keitele-TLC releases, Release 2.3). Run r30, the clean
-``make signoff THREADS=8`` of 66446db's flow, wrote the same set again,
-equal byte for byte but for the dates in the SPEF headers and in the
-GDS's library and structure records. Its layout has the
-floorplan, outline, ports, pin positions and supply taps of release 2.2, with decap cells in the row sites free
-of logic.
+``keitele_tlc_125_*``. The set of release 2.3 comes from run r29 at
+commit b5191f7 (Keitele-TLC releases, Release 2.3). The set described
+here is release 2.4's, written by run r31 with the flow of commit
+37e48c5 (``make final views pd-reports THREADS=8`` in its second pass;
+Keitele-TLC releases, Release 2.4). Its layout has the floorplan,
+outline, ports, pin positions and supply taps of release 2.2, with decap
+cells in the row sites free of logic and an antenna diode beside each
+SRAM input that logic drives.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +318,7 @@ strip of the west and east columns), which earlier releases left empty.
 The capacitance of each cell is taken from the kit's cell netlist in
 ngspice at the typical corner and 1.2 V (``make decap-capacitance``).
 
-.. list-table:: Decap cells of release 2.3 (run r29)
+.. list-table:: Decap cells of release 2.4 (run r31)
    :header-rows: 1
 
    * - supply pair
@@ -331,26 +329,47 @@ ngspice at the typical corner and 1.2 V (``make decap-capacitance``).
    * - VDD to VSS
      - ``sg13g2_decap_8``
      - 35.47 fF
-     - 151,425
-     - 5,371.8 pF
+     - 150,551
+     - 5,340.8 pF
    * - VDD to VSS
      - ``sg13g2_decap_4``
      - 17.92 fF
-     - 14,031
-     - 251.4 pF
+     - 14,054
+     - 251.9 pF
    * - VDD to VSS
      - total
      -
-     - 165,456
-     - 5.623 nF
+     - 164,605
+     - 5.593 nF
 
-The block has one supply pair. Of the 2,108,757 um2 of row sites free of
-logic, the decap cells take 2,025,050 um2 (96.0%), and plain fill the other
-83,707 um2 (4.0%, 30,822 cells). Release 2.2 had 5.637 nF on 96.1% of
-its free sites, and release 2.1 5.319 nF on 90.7%, with 5.4% left empty.
+The block has one supply pair. Of the 2,098,642 um2 of row sites free of
+logic, the decap cells take 2,014,116 um2 (96.0%), and plain fill the other
+84,526 um2 (4.0%, 31,130 cells). Release 2.3 had 5.623 nF on 96.0% of
+its 2,108,757 um2 of free sites, release 2.2 5.637 nF on 96.1%, and
+release 2.1 5.319 nF on 90.7%, with 5.4% left empty.
 The decap leakage is part of the sign-off power. No dynamic IR
 analysis is run, because the specification's IR limit is static. The
 capacitance above is given for the chip's own analysis of supply noise.
+
+Antennas
+--------
+
+The abstract (``keitele_tlc.lef``) states no antenna values for the
+block's pins, as OpenROAD writes it, so the chip's ``check_antennas``
+sees neither the gates behind the block's inputs nor the drivers behind
+its outputs, and a chip route to or from the block can break the antenna
+rule in the merged GDS while that check passes. Put an
+``sg13g2_antennanp`` beside each input pin of the block and beside each
+gate that the block's outputs drive, and check the merged GDS with
+``scripts/check_antenna_strict.py --gds CHIP.gds --top CHIP --out DIR``,
+which counts a driver or diode only from the metal layer that joins it.
+
+Inside the block, every SRAM input that logic drives has a diode in the
+first row outside the macro's halo, beside its pin, because the SRAM's own
+wire from the pin takes up to 41% of the antenna limit and the routed
+database does not show it. In release 2.4 the block's GDS has no antenna
+ratio over 220, and two nets of standard cells stand over 200, at 201.8
+and 200.7 on Metal3 (run r31; Keitele-TLC releases, Release 2.4).
 
 Clocks
 ------
@@ -610,7 +629,7 @@ The three exits were simulated on the RTL at 8.51 ns (run s01,
 ``runs/s01/run.sh``): ``spec_in_ready`` read 0, 0, 0 and then 1 in the
 clock cycles after the Update-IR edge, after the ``tck`` edge that follows
 the entry into Test-Logic-Reset, and after the fall of ``trst_n``. On
-run r29's final netlist (``make scan-exit-sim``, ``make trst-shift-sim``,
+run r31's final netlist (``make scan-exit-sim``, ``make trst-shift-sim``,
 at both grades)
 ``spec_in_ready`` was first high at the fourth falling ``clk_core`` edge
 after the ``tck`` edge that leaves Update-IR, and in the first cycle after
@@ -793,6 +812,34 @@ Status register
 ``tap.json`` gives the same map. In run r08 the gate-level MBIST test with
 a stuck bit planted in ``u_lane1.u_coef3`` read status ``0401``, which is
 done and bit 10.
+
+Changes from release 2.3
+------------------------
+
+Release 2.4 adds antenna diodes at the SRAM inputs (Keitele-TLC releases,
+Release 2.4). It has release 2.3's RTL, floorplan, ports, pin positions,
+supply taps, placement up to the clock tree, and scan chains. For the
+chip the changes are these:
+
+* Every SRAM input that logic drives has an ``sg13g2_antennanp`` beside
+  its pin, so the netlist and the GDS hold 1,510 antenna cells at SRAM
+  inputs, besides the 145 that antenna repair placed (Antennas). They
+  load only the block's own nets.
+* The routing, the hold buffers and the fill are new from global routing
+  on. The worst setup slack at slow is +0.668 ns at 117.5 MHz and +0.158
+  ns at 125 MHz (release 2.3: +0.760 and +0.250 ns), and the worst hold
+  slack +0.036 ns at fast (+0.032 ns). The sign-off power in the workload
+  window is 79.10 mW at 117.5 MHz and 84.12 mW at 125 MHz (79.03 and
+  84.06 mW). Run r31 and the release runs of 37e48c5 give these.
+* Every file of the hand-off set is written again from release 2.4's
+  layout. The stages up to chain stitching are release 2.3's flow, and
+  the stitch stage printed release 2.3's move and chain figures (16
+  chains of 260 to 261 cells, 8 lockup latches, longest hop 147.7 um),
+  but ``chains.json`` was not compared file by file with release 2.3's,
+  so scan patterns are to be generated from release 2.4's. The port list,
+  pin positions, outline, supply taps, TAP instructions, IDCODE and MBIST
+  status map are release 2.3's, so IDCODE does not tell the two releases
+  apart.
 
 Changes from release 2.2
 ------------------------

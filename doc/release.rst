@@ -1,8 +1,163 @@
 Keitele-TLC releases
 ====================
 
-Each release is named by the commit whose clean build it is. Release 2.3
+Each release is named by the commit whose clean build it is. Release 2.4
 is the current one.
+
+Release 2.4
+-----------
+
+Release 2.4 is release 2.3 with an antenna diode beside each SRAM input
+that logic drives, in a layout that is new from global routing on. It is
+commit 37e48c5 with the layout of run r31 (runs/r31_release_2_4.rst).
+RTL, constraints, floorplan, outline, ports, pin positions, supply taps,
+and the flow up to chain stitching and the clock tree are release 2.3's.
+
+Release 2.3's GDS broke the antenna rule at one SRAM input when read with
+the gates and wire inside the SRAMs: ``u_lane1.u_coef0.u_macro/A_ADDR[4]``
+at 235 on Metal4, against the technology LEF's 200, while sign-off's
+antenna check and the flow's ``check_antennas`` passed. The SRAM views
+state each input's own wire (``ANTENNAPARTIALMETALAREA``: 14.73 um2 of
+Metal2 at ``A_ADDR[4]``, a ratio of 74 over its 0.20085 um2 of gate, and
+up to 41% of the limit over all inputs), which ``check_antennas`` does
+not add to the block's wire, and a driver protects a gate only from the
+metal layer that joins it. The changes are these:
+
+* After the global-route repairs, every SRAM input whose net logic drives
+  gets an ``sg13g2_antennanp`` in the first row outside the macro's 10 um
+  halo, under its pin, and the diodes are legalized and routed with the
+  rest (``flow/scripts/sram_diodes.tcl``, commit 260527c). Inputs on a
+  tie cell's net are left out, since each has its own tie cell within
+  60 um whose output joins the net on Metal1. Each ECO round places a
+  diode again for an input whose net its edits split (named
+  ``sram_diode_<stage>_N`` from commit 37e48c5). In r31: 1,384 diodes at
+  global route, 98 in the first ECO round and 28 in the second, 8,219 um2
+  in all; every one of the 1,468 driven inputs has one 10 to 40 um from
+  its pin.
+* A project check, ``make antenna-strict`` (``scripts/check_antenna_strict.py``),
+  runs the kit's antenna deck on the final GDS in a stricter form that
+  counts a driver or diode only from the metal layer that joins it, and
+  fails on a metal ratio over 220, a via ratio over 20 or any other
+  marker. ``make signoff`` runs it beside the two sign-off runs, and CI
+  runs it on its bad input (``make antenna-check-test``).
+
+Run r31 (runs/r31_release_2_4.rst) built the layout from an empty build
+folder with ``make signoff THREADS=8`` and the flow of 260527c. Its
+sign-off stopped in every check that reads the final netlist, because
+the ECO rounds had named their diodes ``6_eco_sram_diode_N``, which the
+netlist writer does not escape. Commit 37e48c5 renames them, and ``make
+final views pd-reports THREADS=8`` ran the ECO rounds, the finish stage,
+the views and the stage reports again; the layout is the first pass's
+with the 126 ECO diodes renamed. The project checks of ``make
+release-signoff`` then ran by their own make commands, and every one
+passed, the strict antenna check included. The release runs of commit
+37e48c5 on r31's build folder (``signoff run signoff/<grade>.toml -j 7
+--release --out build/release/<grade>`` in a clone whose
+``build/keitele_tlc`` is r31's) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS keitele_tlc: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS keitele_tlc_125: 31 passed; not applicable: frozen, rebuilt, levels
+
+with faults 10 of 10 and record 19 of 19 at each grade (against r29's
+figures in ``runs/signoff.csv``), in 59:50 and 62:28. ``make signoff``
+did not run on this layout in one piece, and no clean clone of 37e48c5
+has been built.
+
+Release 2.3's layout, built again byte for byte from its flow for the
+purpose, fails the strict check: two gates inside
+``u_lane1.u_coef0.u_macro`` at 233.6 on Metal4, and 20 more gates inside
+SRAMs between 201.8 and 214.2. In release 2.4 no gate inside an SRAM has
+a marker.
+
+.. list-table:: Release 2.4 against release 2.3
+   :header-rows: 1
+
+   * - figure
+     - release 2.3 (r29)
+     - release 2.4 (r31)
+   * - strict antenna check of the GDS, gates over 220 / from 200 to 220
+     - 2 / 22 (20 of them inside SRAMs)
+     - 0 / 4 (two nets of standard cells, 201.8 and 200.7)
+   * - antenna diodes: at SRAM inputs, from antenna repair
+     - none, and those of antenna repair not counted
+     - 1,510 (8,219 um2), 145
+   * - worst setup at slow, func, capture, bist, jtag, 8.51 ns and 8.0 ns
+     - +0.760 ns, +0.250 ns
+     - +0.668 ns, +0.158 ns
+   * - worst setup at typ / fast, the same modes, 8.51 ns
+     - +1.535 / +1.937 ns
+     - +1.561 / +1.958 ns
+   * - worst hold at fast / typ / slow, func, bist, jtag
+     - +0.034 / +0.047 / +0.091 ns
+     - +0.042 / +0.059 / +0.107 ns
+   * - worst hold at fast / typ / slow, shift
+     - +0.032 / +0.124 / +0.209 ns
+     - +0.036 / +0.128 / +0.216 ns
+   * - shift at 20 ns, setup slow / typ / fast
+     - +4.803 / +5.525 / +5.927 ns
+     - +4.840 / +5.551 / +5.948 ns
+   * - ``scan_en`` in shift, setup / hold, slow / typ / fast
+     - +6.380 / +7.638 / +8.361, +0.339 / +0.203 / +0.130 ns
+     - +6.364 / +7.627 / +8.376, +0.340 / +0.203 / +0.130 ns
+   * - standard cells placed, cell area
+     - 50,744, 722,204 um2
+     - 52,355, 732,319 um2
+   * - utilization, hold share
+     - 53.20%, 1.10% (483 cells)
+     - 53.41%, 1.10% (486 cells)
+   * - scan chains, longest hop, lockup latches
+     - 16 of 260 to 261 cells, 147.7 um, 8
+     - the same
+   * - clock pin slew at typ
+     - 133.8 ps
+     - 128.9 ps
+   * - wire length
+     - 3,354,305 um
+     - 3,370,580 um
+   * - power in the workload window, 8.51 ns and 8.0 ns
+     - 79.03 mW, 84.06 mW
+     - 79.10 mW, 84.12 mW
+   * - IR drop in the workload window, 8.51 ns and 8.0 ns
+     - 0.67% (7.20 mV), 0.71% (7.65 mV)
+     - 0.67% (7.21 mV), 0.71% (7.66 mV)
+   * - IR drop at scan shift, VDD and VSS, without spacer cells
+     - 0.25% (2.75 mV), 0.25% (2.70 mV)
+     - 0.26% (2.76 mV), 0.25% (2.71 mV)
+   * - decap cells, capacitance
+     - 165,456, 5.623 nF
+     - 164,605, 5.593 nF
+   * - LVS, instances compared
+     - 247,036
+     - 248,104
+   * - DRC, LVS, routing, antenna
+     - 3, 11, 6 and 1 items passed, 0 DRC markers
+     - the same
+
+Known limitations of release 2.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Two nets of standard cells are over 200 in the GDS, at 201.8 (a gate of
+  ``u_aligner.shadow_angle_count[2]``) and 200.7 (a gate of
+  ``u_lane0.u_collar5.bist_addr[7]``) on Metal3. They stand within the
+  220 that the strict check allows. ``check_antennas`` on the routed
+  database puts them under 200, so ``repair_antennas`` leaves them.
+* The gates that the SRAM outputs drive have no diode of their own. The
+  SRAM views state each output's driver diffusion, which
+  ``check_antennas`` counts, and the strict check found none of those
+  gates over 200 in r31's GDS; only that check would show one that a new
+  route puts over.
+* The diode is placed beside its pin, but nothing makes the router join
+  it to the pin below the layer of the long wire. The strict check of the
+  GDS is what shows that it did.
+* The standard cells take 732,319 um2 of the 736,964 um2 that the outline
+  allows at 53.5%; 4,645 um2 remain.
+* The strict check is the project's own, run by ``make signoff`` and not
+  by the ``signoff`` command, so the release runs do not include it.
+* ``make signoff`` did not run on the final layout in one piece, and no
+  clean clone of 37e48c5 was built (run r31).
+* Release 2.3's limitations hold unchanged.
 
 Release 2.3
 -----------

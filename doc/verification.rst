@@ -200,6 +200,84 @@ MBIST done after 175.9 us with fail bits ``00000000000000``, then
 ``00001000000000`` (status ``0401``) with the injected fault
 (``runs/r16_r17_release.rst``).
 
+Release 2.4: SRAM input diodes and the strict antenna check
+-----------------------------------------------------------
+
+Sign-off's antenna check and the flow's ``check_antennas`` read the
+routed database, where each SRAM is its abstract, so neither counts the
+SRAM's own wire from an input pin to its gates. The project's strict
+antenna check, ``make antenna-strict`` (``scripts/check_antenna_strict.py``),
+writes a copy of the kit's antenna deck into its output folder with three
+edits: each net's diode flag is 0, so every ratio is held to the limits
+without a diode (200 on metal, 20 on vias), and each layer's ratio is 0
+for a gate whose partial net up to that layer holds more than 0.16 um2 of
+diode or source-drain area. A driver or diode then counts only from the
+metal layer that joins it. KLayout runs the deck on the final GDS, and
+the script groups the markers by gate: a metal ratio over 220, a via
+ratio over 20, a marker of another rule or one without its ratio fails,
+and a metal ratio over 200 and up to 220 is listed as standing, as the
+acceptance of this check allows. A deck whose lines no longer match the
+three edits, a missing tool, GDS or report, a report without the
+categories of every layer, and a deck that logs an error fail it.
+
+Its bad input, in CI as ``make antenna-check-test``, is a GDS written by
+``tests/antenna/make_fixture.py``: three ``sg13g2_inv_1`` from the kit's
+layout, each with a Metal2 wire on its input whose area gives a ratio of
+300, 210 and 20. The check failed with the first inverter's two gates
+over (300.2 on Metal2), listed the second's as standing (210.2) and left
+out the third, and the test passed. Run on release 2.3's layout, rebuilt
+byte for byte from its flow (``6_final.odb`` c45911231e..., the hash of
+runs r29 and r30), it failed (the whole output is in
+runs/r31_release_2_4.rst):
+
+.. code-block:: text
+
+   antenna strict: .../6_final.gds (keitele_tlc), 108 markers in 18.8 min, report .../antenna_strict.lyrdb
+   antenna strict: stands (up to 220): keitele_tlc gate at (839.170, 714.980): 214.2 on Metal4, against 200 (4 markers)
+   ...
+   antenna strict: over: keitele_tlc gate at (839.170, 182.380): 233.6 on Metal4, against 200 (4 markers)
+   antenna strict: over: keitele_tlc gate at (839.170, 180.780): 233.6 on Metal4, against 200 (4 markers)
+   antenna strict: FAIL, 2 gates over the limits, 22 gates standing
+
+The gates over the limit lie inside ``u_lane1.u_coef0.u_macro``, and 20
+of the 22 standing ones inside SRAMs too.
+On run r31's GDS it passed in 19.7 minutes at one thread, with 20 markers
+on four gates of two nets, all standing:
+
+.. code-block:: text
+
+   antenna strict: stands (up to 220): keitele_tlc gate at (222.025, 972.180): 201.8 on Metal3, against 200 (5 markers)
+   antenna strict: stands (up to 220): keitele_tlc gate at (221.140, 973.910): 201.8 on Metal3, against 200 (5 markers)
+   antenna strict: stands (up to 220): keitele_tlc gate at (2262.670, 1155.350): 200.7 on Metal3, against 200 (5 markers)
+   antenna strict: stands (up to 220): keitele_tlc gate at (2262.410, 1153.620): 200.7 on Metal3, against 200 (5 markers)
+   antenna strict: PASS, no ratio over 220 on metal or 20 on vias, 4 gates standing
+
+The gates lie in ``u_aligner.shadow_angle_count[2]`` and
+``u_lane0.u_collar5.bist_addr[7]`` (both ``sg13g2_sdfrbpq_1``); which of
+each cell's inputs they belong to was not traced. Every input of both
+cells is driven by a logic cell, so no SRAM input and no gate that an
+SRAM output drives is among them.
+
+Run r31 built release 2.4's layout (runs/r31_release_2_4.rst). Its first
+sign-off stopped in every check that reads the final netlist, on a diode
+name that starts with a digit (``6_eco2_sram_diode_0``); after commit
+37e48c5 renamed them and the ECO stages ran again, the project checks of
+``make release-signoff``, run by their own make commands, all passed:
+chains (16 of 260 to 261 cells, longest hop 147.7 um, 8 lockup latches),
+hold share 1.10%, utilization 53.41%, pins 241 of 241, fill, scan-shift
+IR, decap capacitance 5.593 nF, the strict antenna check, and at each
+grade on the final netlist scan shift 16 of 16 chains, scan exit 8 of 8
+and ``trst_n`` in mid-shift 9 of 9 in Verilator and in Icarus four-state,
+no unknown control output after reset, and MBIST through the TAP with
+and without the injected fault. The release runs of 37e48c5 on r31's
+build folder gave ``SIGNOFF PASS keitele_tlc: 31 passed`` and ``SIGNOFF
+PASS keitele_tlc_125: 31 passed``: bench 16 of 16, gate-level simulation
+24 of 24, coverage 535 of 535 lines and 242 of 242 branches, 28 of 30
+mutants caught (19 of 20 in control), faults 10 of 10 and record 19 of 19
+at each grade. ``.ci/run`` on a clean clone of 37e48c5 with an empty
+HOME, at nice 19 beside the release runs, passed its 13 targets in
+1,200 s, ``antenna-check-test`` among them.
+
 Known gaps
 ----------
 
@@ -221,6 +299,9 @@ Known gaps
   by run s01 on the RTL. The exit through Test-Logic-Reset is simulated
   only in run s01, on the RTL; no bench run or gate-level run takes it.
 * ``LANES`` = 1 is specified but not built, so it is not simulated.
+* The strict antenna check is seen failing on a GDS of three inverters
+  and on release 2.3's layout; no doctored copy of the block's own GDS
+  with a diode removed was checked.
 * The MBIST wait before ``BIST_EN`` matters only when ``tck`` is close to
   the ``clk_core`` period, so one run uses 20 ns for both clocks.
 
@@ -229,8 +310,9 @@ Project checks
 
 The project's own checks cover what ``signoff`` does not measure. Every
 check was seen to fail once on a doctored input (Project checks seen
-failing, Release 2.0: two speed grades, Release 2.1: decap cells, and
-Release 2.2: every row site filled), and ten of them fail on the planted
+failing, Release 2.0: two speed grades, Release 2.1: decap cells,
+Release 2.2: every row site filled, and Release 2.4: SRAM input diodes
+and the strict antenna check), and ten of them fail on the planted
 faults of every release run
 (``[[fault]]`` in ``signoff/keitele_tlc.shared.toml``).
 
@@ -290,6 +372,13 @@ faults of every release run
    * - hand-off set read back
      - ``scripts/check_views.py``
      - pass, both grades
+   * - antenna ratios of the final GDS with the gates and wire inside the
+       SRAMs, a driver or diode counted only from the metal layer that
+       joins it (release 2.4, run r31)
+     - ``scripts/check_antenna_strict.py``
+     - pass, no ratio over 220; two nets over 200 stand, at 201.8 and
+       200.7 on Metal3 (release 2.3's layout, built again: fail, two gates
+       inside ``u_lane1.u_coef0.u_macro`` at 233.6 on Metal4)
    * - decap capacitance between VDD and VSS, from the kit's cell netlists
        in ngspice and the placed counts in the final DEF
      - ``scripts/decap_capacitance.py``
@@ -466,6 +555,16 @@ outside the repository, and failed as shown.
    * - TAP description writer
      - MBIST_RUN opcode changed in a copy of the interface document
      - ``opcode 0110 in the interface document, 0100 in the package``
+   * - strict antenna check
+     - ``tests/antenna/make_fixture.py``: three ``sg13g2_inv_1`` whose input
+       wires give ratios of 300, 210 and 20 (``make antenna-check-test``,
+       in CI)
+     - ``antenna strict: over: antenna_fixture gate at (0.650, 0.590):
+       300.2 on Metal2, against 200 (6 markers)``, the second inverter's
+       two gates as standing at 210.2, and ``antenna strict: FAIL, 2 gates
+       over the limits, 2 gates standing``; with a relative report path
+       that the deck could not write, ``antenna strict: FAIL, the deck
+       logged 1 errors``
 
 The doctored netlists of the four-state runs were made from r08's final
 netlist and run with the chain description of r08, for example:

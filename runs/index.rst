@@ -401,3 +401,16 @@ written by ``signoff run --record``, which later runs are compared with.
      - 0
      - 0
      - 722,204
+   * - ``r31_release_2_4`` (r31, the layout and sign-off run of release
+       2.4)
+     - 260527c (ECO stages again with 37e48c5; release runs: 37e48c5)
+     - ``make signoff`` from an empty build folder with a diode at each
+       driven SRAM input; first pass stopped in sign-off on ECO diode names
+       starting with a digit; ECO stages, GDS and views again; release runs
+       and project checks on that layout; strict antenna check passed
+     - +0.158 at 8.0 ns, +0.668 at 8.51 ns
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 732,319
