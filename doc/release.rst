@@ -19,9 +19,10 @@ at 235 on Metal4, against the technology LEF's 200, while sign-off's
 antenna check and the flow's ``check_antennas`` passed. The SRAM views
 state each input's own wire (``ANTENNAPARTIALMETALAREA``: 14.73 um2 of
 Metal2 at ``A_ADDR[4]``, a ratio of 74 over its 0.20085 um2 of gate, and
-up to 41% of the limit over all inputs), which ``check_antennas`` does
-not add to the block's wire, and a driver protects a gate only from the
-metal layer that joins it. The changes are these:
+up to 41% of the limit over all inputs), and ``check_antennas`` passed
+on release 2.3's routed database, so it did not add that wire to the
+block's; a driver protects a gate only from the metal layer that joins
+it. The changes are these:
 
 * After the global-route repairs, every SRAM input whose net logic drives
   gets an ``sg13g2_antennanp`` in the first row outside the macro's 10 um

@@ -29,8 +29,9 @@ That figure was not measured here: release 2.3's build folder was gone
 when this run started, and the rebuild of its layout for the check is in
 the section Release 2.3's layout below. The SRAM views give each input an
 ``ANTENNAPARTIALMETALAREA`` for the macro's own wire (A_ADDR[4]: 14.73
-um2 of Metal2 over 0.20085 um2 of gate, a ratio of 74 of the 200), which
-``check_antennas`` does not add to the block's wire. A long route to an
+um2 of Metal2 over 0.20085 um2 of gate, a ratio of 74 of the 200), and
+``check_antennas`` found no violation on release 2.3's routed database, so
+it did not add that wire to the block's. A long route to an
 SRAM input whose driver joins it only on Metal4 or Metal5 therefore passes
 in the routed database and fails in the GDS.
 
@@ -53,9 +54,10 @@ Layout
    sram diodes: 28 added, 1440 inputs already had one, 2580 inputs on tie cells left out     (ECO 2)
 
 The detailed placement after the first insertion moved cells by 0.2 um
-on average and 21.8 um at most. ``check_antennas`` found 131 violations
-after the diodes at global route, and ``repair_antennas`` then added 102
-diodes; detailed routing ended with no violation and no antenna violation.
+on average and 21.8 um at most. The global route's antenna repair then
+found 131 violations and cleared them in three rounds with 104 jumpers
+and 102 diodes (``GRT-0012``, ``GRT-0302``, ``GRT-0015``); detailed
+routing ended with no violation and no antenna violation.
 
 ``runs/r31/count_diodes.tcl`` on the final database:
 
