@@ -414,3 +414,16 @@ written by ``signoff run --record``, which later runs are compared with.
      - 0
      - 0
      - 732,319
+   * - ``r32_release_2_4_clean`` (r32, the clean sign-off run of release
+       2.4)
+     - 37e48c5 (release runs: 37e48c5)
+     - clean ``make signoff`` in one piece: r31's layout again byte for
+       byte, GDS, hand-off views, both grades' sign-off passed, strict
+       antenna check and every project check passed; release runs of
+       37e48c5 on its build folder
+     - +0.158 at 8.0 ns, +0.668 at 8.51 ns
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 732,319
