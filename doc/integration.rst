@@ -22,9 +22,8 @@ configuration. The 117.5 MHz grade keeps release 1.1's names
 (``keitele_tlc_*``), and the 125 MHz grade's files are
 ``keitele_tlc_125_*``. The set of release 2.3 comes from run r29 at
 commit b5191f7 (Keitele-TLC releases, Release 2.3). The set described
-here is release 2.4's, written by run r31 with the flow of commit
-37e48c5 (``make final views pd-reports THREADS=8`` in its second pass;
-Keitele-TLC releases, Release 2.4). Its layout has the floorplan,
+here is release 2.4's, written by run r32, the clean ``make signoff
+THREADS=8`` of commit 37e48c5 (Keitele-TLC releases, Release 2.4). Its layout has the floorplan,
 outline, ports, pin positions and supply taps of release 2.2, with decap
 cells in the row sites free of logic and an antenna diode beside each
 SRAM input that logic drives.
@@ -318,7 +317,7 @@ strip of the west and east columns), which earlier releases left empty.
 The capacitance of each cell is taken from the kit's cell netlist in
 ngspice at the typical corner and 1.2 V (``make decap-capacitance``).
 
-.. list-table:: Decap cells of release 2.4 (run r31)
+.. list-table:: Decap cells of release 2.4 (run r32)
    :header-rows: 1
 
    * - supply pair
@@ -369,7 +368,7 @@ first row outside the macro's halo, beside its pin, because the SRAM's own
 wire from the pin takes up to 41% of the antenna limit and the routed
 database does not show it. In release 2.4 the block's GDS has no antenna
 ratio over 220, and two nets of standard cells stand over 200, at 201.8
-and 200.7 on Metal3 (run r31; Keitele-TLC releases, Release 2.4).
+and 200.7 on Metal3 (run r32; Keitele-TLC releases, Release 2.4).
 
 Clocks
 ------
@@ -629,7 +628,7 @@ The three exits were simulated on the RTL at 8.51 ns (run s01,
 ``runs/s01/run.sh``): ``spec_in_ready`` read 0, 0, 0 and then 1 in the
 clock cycles after the Update-IR edge, after the ``tck`` edge that follows
 the entry into Test-Logic-Reset, and after the fall of ``trst_n``. On
-run r31's final netlist (``make scan-exit-sim``, ``make trst-shift-sim``,
+run r32's final netlist (``make scan-exit-sim``, ``make trst-shift-sim``,
 at both grades)
 ``spec_in_ready`` was first high at the fourth falling ``clk_core`` edge
 after the ``tck`` edge that leaves Update-IR, and in the first cycle after
@@ -830,7 +829,7 @@ chip the changes are these:
   ns at 125 MHz (release 2.3: +0.760 and +0.250 ns), and the worst hold
   slack +0.036 ns at fast (+0.032 ns). The sign-off power in the workload
   window is 79.10 mW at 117.5 MHz and 84.12 mW at 125 MHz (79.03 and
-  84.06 mW). Run r31 and the release runs of 37e48c5 give these.
+  84.06 mW). Run r32 and the release runs of 37e48c5 give these.
 * Every file of the hand-off set is written again from release 2.4's
   layout. The stages up to chain stitching are release 2.3's flow, and
   the stitch stage printed release 2.3's move and chain figures (16

@@ -9,9 +9,11 @@ Release 2.4
 
 Release 2.4 is release 2.3 with an antenna diode beside each SRAM input
 that logic drives, in a layout that is new from global routing on. It is
-commit 37e48c5 with the layout of run r31 (runs/r31_release_2_4.rst).
-RTL, constraints, floorplan, outline, ports, pin positions, supply taps,
-and the flow up to chain stitching and the clock tree are release 2.3's.
+commit 37e48c5 with the layout of run r32
+(runs/r32_release_2_4_clean.rst), the clean ``make signoff THREADS=8`` of
+that commit. RTL, constraints, floorplan, outline, ports, pin positions,
+supply taps, and the flow up to chain stitching and the clock tree are
+release 2.3's.
 
 Release 2.3's GDS broke the antenna rule at one SRAM input when read with
 the gates and wire inside the SRAMs: ``u_lane1.u_coef0.u_macro/A_ADDR[4]``
@@ -31,10 +33,9 @@ it. The changes are these:
   tie cell's net are left out, since each has its own tie cell within
   60 um whose output joins the net on Metal1. Each ECO round places a
   diode again for an input whose net its edits split (named
-  ``sram_diode_<stage>_N`` from commit 37e48c5). In r31: 1,384 diodes at
-  global route, 98 in the first ECO round and 28 in the second, 8,219 um2
-  in all; every one of the 1,468 driven inputs has one 10 to 40 um from
-  its pin.
+  ``sram_diode_<stage>_N``). In r32: 1,384 diodes at global route, 98 in
+  the first ECO round and 28 in the second, 8,219 um2 in all; every one
+  of the 1,468 driven inputs has one 10 to 40 um from its pin.
 * A project check, ``make antenna-strict`` (``scripts/check_antenna_strict.py``),
   runs the kit's antenna deck on the final GDS in a stricter form that
   counts a driver or diode only from the metal layer that joins it, and
@@ -42,19 +43,13 @@ it. The changes are these:
   marker. ``make signoff`` runs it beside the two sign-off runs, and CI
   runs it on its bad input (``make antenna-check-test``).
 
-Run r31 (runs/r31_release_2_4.rst) built the layout from an empty build
-folder with ``make signoff THREADS=8`` and the flow of 260527c. Its
-sign-off stopped in every check that reads the final netlist, because
-the ECO rounds had named their diodes ``6_eco_sram_diode_N``, which the
-netlist writer does not escape. Commit 37e48c5 renames them, and ``make
-final views pd-reports THREADS=8`` ran the ECO rounds, the finish stage,
-the views and the stage reports again; the layout is the first pass's
-with the 126 ECO diodes renamed. The project checks of ``make
-release-signoff`` then ran by their own make commands, and every one
-passed, the strict antenna check included. The release runs of commit
-37e48c5 on r31's build folder (``signoff run signoff/<grade>.toml -j 7
---release --out build/release/<grade>`` in a clone whose
-``build/keitele_tlc`` is r31's) gave:
+Run r32 ran ``make signoff THREADS=8`` in one piece on a clean clone of
+commit 37e48c5 into an empty build folder: the layout, the GDS and the
+hand-off set of both grades, both grades' sign-off runs with the strict
+antenna check beside them, and every project check, which all passed.
+The release runs of 37e48c5 on r32's build folder (``signoff run
+signoff/<grade>.toml -j 7 --release --out build/release/<grade>`` in a
+clone whose ``build/keitele_tlc`` is r32's) gave:
 
 .. code-block:: text
 
@@ -62,9 +57,9 @@ passed, the strict antenna check included. The release runs of commit
    SIGNOFF PASS keitele_tlc_125: 31 passed; not applicable: frozen, rebuilt, levels
 
 with faults 10 of 10 and record 19 of 19 at each grade (against r29's
-figures in ``runs/signoff.csv``), in 59:50 and 62:28. ``make signoff``
-did not run on this layout in one piece, and no clean clone of 37e48c5
-has been built.
+figures in ``runs/signoff.csv``). The layout is run r31's byte for byte
+(runs/r31_release_2_4.rst), so the figures below are both runs'.
+Release 2.4 is signed off by run r32 and these release runs.
 
 Release 2.3's layout, built again byte for byte from its flow for the
 purpose, fails the strict check: two gates inside
@@ -77,7 +72,7 @@ a marker.
 
    * - figure
      - release 2.3 (r29)
-     - release 2.4 (r31)
+     - release 2.4 (r32)
    * - strict antenna check of the GDS, gates over 220 / from 200 to 220
      - 2 / 22 (20 of them inside SRAMs)
      - 0 / 4 (two nets of standard cells, 201.8 and 200.7)
@@ -147,8 +142,8 @@ Known limitations of release 2.4
 * The gates that the SRAM outputs drive have no diode of their own. The
   SRAM views state each output's driver diffusion, which
   ``check_antennas`` counts, and the strict check found none of those
-  gates over 200 in r31's GDS; only that check would show one that a new
-  route puts over.
+  gates over 200 in release 2.4's GDS; only that check would show one
+  that a new route puts over.
 * The diode is placed beside its pin, but nothing makes the router join
   it to the pin below the layer of the long wire. The strict check of the
   GDS is what shows that it did.
@@ -156,8 +151,6 @@ Known limitations of release 2.4
   allows at 53.5%; 4,645 um2 remain.
 * The strict check is the project's own, run by ``make signoff`` and not
   by the ``signoff`` command, so the release runs do not include it.
-* ``make signoff`` did not run on the final layout in one piece, and no
-  clean clone of 37e48c5 was built (run r31).
 * Release 2.3's limitations hold unchanged.
 
 Release 2.3

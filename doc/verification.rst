@@ -241,8 +241,9 @@ runs/r31_release_2_4.rst):
 
 The gates over the limit lie inside ``u_lane1.u_coef0.u_macro``, and 20
 of the 22 standing ones inside SRAMs too.
-On run r31's GDS it passed in 19.7 minutes at one thread, with 20 markers
-on four gates of two nets, all standing:
+On release 2.4's GDS, in run r32's ``make signoff``, it passed in 18.8
+minutes at one thread, with 20 markers on four gates of two nets, all
+standing:
 
 .. code-block:: text
 
@@ -258,25 +259,24 @@ each cell's inputs they belong to was not traced. Every input of both
 cells is driven by a logic cell, so no SRAM input and no gate that an
 SRAM output drives is among them.
 
-Run r31 built release 2.4's layout (runs/r31_release_2_4.rst). Its first
-sign-off stopped in every check that reads the final netlist, on a diode
-name that starts with a digit (``6_eco2_sram_diode_0``); after commit
-37e48c5 renamed them and the ECO stages ran again, the project checks of
-``make release-signoff``, run by their own make commands, all passed:
-chains (16 of 260 to 261 cells, longest hop 147.7 um, 8 lockup latches),
-hold share 1.10%, utilization 53.41%, pins 241 of 241, fill, scan-shift
-IR, decap capacitance 5.593 nF, the strict antenna check, and at each
-grade on the final netlist scan shift 16 of 16 chains, scan exit 8 of 8
-and ``trst_n`` in mid-shift 9 of 9 in Verilator and in Icarus four-state,
-no unknown control output after reset, and MBIST through the TAP with
-and without the injected fault. The release runs of 37e48c5 on r31's
-build folder gave ``SIGNOFF PASS keitele_tlc: 31 passed`` and ``SIGNOFF
-PASS keitele_tlc_125: 31 passed``: bench 16 of 16, gate-level simulation
-24 of 24, coverage 535 of 535 lines and 242 of 242 branches, 28 of 30
-mutants caught (19 of 20 in control), faults 10 of 10 and record 19 of 19
-at each grade. ``.ci/run`` on a clean clone of 37e48c5 with an empty
-HOME, at nice 19 beside the release runs, passed its 13 targets in
-1,200 s, ``antenna-check-test`` among them.
+Run r32, the clean ``make signoff THREADS=8`` of commit 37e48c5
+(runs/r32_release_2_4_clean.rst), built release 2.4's layout and ran
+every project check of ``make release-signoff``, and all passed: chains
+(16 of 260 to 261 cells, longest hop 147.7 um, 8 lockup latches), hold
+share 1.10%, utilization 53.41%, pins 241 of 241, fill, scan-shift IR,
+decap capacitance 5.593 nF, the strict antenna check, and at each grade
+on the final netlist scan shift 16 of 16 chains, scan exit 8 of 8 and
+``trst_n`` in mid-shift 9 of 9 in Verilator and in Icarus four-state, no
+unknown control output after reset, and MBIST through the TAP with and
+without the injected fault. The release runs of 37e48c5 on r32's build
+folder gave ``SIGNOFF PASS keitele_tlc: 31 passed`` and ``SIGNOFF PASS
+keitele_tlc_125: 31 passed``: bench 16 of 16, gate-level simulation 24
+of 24, coverage 535 of 535 lines and 242 of 242 branches, 28 of 30
+mutants caught (19 of 20 in control), faults 10 of 10 and record 19 of
+19 at each grade. ``.ci/run`` on a clean clone of commit 14caa1b (37e48c5
+with documents only) with an empty HOME, beside r32's layout stages,
+passed its 13 targets in 868 s (``real 14m27.299s``),
+``antenna-check-test`` among them.
 
 Known gaps
 ----------
@@ -374,7 +374,7 @@ faults of every release run
      - pass, both grades
    * - antenna ratios of the final GDS with the gates and wire inside the
        SRAMs, a driver or diode counted only from the metal layer that
-       joins it (release 2.4, run r31)
+       joins it (release 2.4, run r32)
      - ``scripts/check_antenna_strict.py``
      - pass, no ratio over 220; two nets over 200 stand, at 201.8 and
        200.7 on Metal3 (release 2.3's layout, built again: fail, two gates
